@@ -1,0 +1,690 @@
+=========================
+melkweg_wc Specification
+=========================
+
+Design
+======
+
+melkweg_wc is the mirrored write-cache engine of a 16-drive RAID-on-chip
+controller. It keeps the metadata of a 256 MiB write cache whose data lies in
+DDR, admits host commands against it, destages dirty lines to both members of a
+RAID-10 or RAID-1E mirror, picks a copy for each read miss, and carries the
+576-bit host fabric bus across the block. It is one flat level in ASAP7, built
+from RVT and LVT cells and 16 SRAM macros, and closes at 900 MHz at SS (0.63 V,
+100 C). Ports, encodings and registers are given in the melkweg_wc Interface
+document, and the system's duties in the melkweg_wc Integration Notes.
+
+Cache geometry
+--------------
+
+A line is 64 KiB (16 sectors of 4 KiB) and is also the stripe unit. Host LBAs
+count 4 KiB sectors.
+
+============== ==============================================================
+item           value
+============== ==============================================================
+cache          4,096 lines in 1,024 sets of 4 ways, 256 MiB in DDR
+stripe         lba[39:4] (36 bits)
+set            lba[13:4]
+tag            lba[39:14] (26 bits)
+sector         lba[3:0]
+line index     {set, way} (12 bits)
+DDR address    {DDR_BASE[3:0], set, way, sector, 12'b0}
+============== ==============================================================
+
+A command covers 1 to 16 sectors and stays within one line.
+
+Stripe mapping
+--------------
+
+With n members (MEMBERS register) and x = 2 x stripe, the two copies of a
+stripe sit at member positions x and x + 1 of a sequence that fills the
+members row by row.
+
+============== ======================= ======================
+copy           member index            drive row
+============== ======================= ======================
+A (primary)    x mod n                 x div n
+B (secondary)  (x + 1) mod n           (x + 1) div n
+============== ======================= ======================
+
+The drive of a member index is read from the member table (MEMBER[i]). A
+drive's row is its line number, and sector k of the line is at drive LBA
+row x 16 + k.
+
+In RAID-10 the member count is even, so x mod n is even and the copies fall on
+the mirror pairs (0, 1), (2, 3) and so on, with one row for both. In RAID-1E
+the count may be odd. When copy A is on the last member, copy B wraps to member
+0 on the next row. With three members, stripe 0 is on members 0 and 1 in row 0,
+stripe 1 on member 2 in row 0 and member 0 in row 1, and stripe 2 on members 1
+and 2 in row 1. An odd count in RAID-10 mode is a configuration error that is
+flagged in STATUS, and the mapper still computes with it.
+
+The modulo and division by n are pipelined in the stripe mapper. One instance
+works on the ingress register, so the member pair is ready at the D stage of
+the command's slot. A second instance serves the destage engine.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - job
+     - memories
+     - cells, estimate
+   * - cmd_ingress
+     - skid buffer, descriptor decode
+     -
+     - 1,000
+   * - stripe_mapper
+     - stripe, set and tag, member pair and rows (two instances)
+     -
+     - 4,000
+   * - lookup_pipeline
+     - slot arbiter, map reads, forwarding, 4-way compare, LRU, holds,
+       decision, write-back, responses
+     - tags 4 x 256x128, dirty 4 x 256x64, in-flight 2 x 256x32
+     - 7,000
+   * - map_walker
+     - clear and recovery passes, map access window
+     -
+     - 900
+   * - destage_engine
+     - destage requests and sweep, 8 entries, AXI4 read issue, staging,
+       read-error abort
+     - staging 4 x 256x128
+     - 4,500
+   * - egress_port
+     - data beat and drive command on one beat
+     -
+     - 3,000
+   * - completion_unit
+     - completion decode, slot release, drive-reset slot walk
+     -
+     - 1,800
+   * - drive_queues
+     - 32 slots per drive, free maps, depths
+     - queues 2 x 256x64
+     - 3,500
+   * - read_balancer
+     - last position per drive, depth then distance
+     -
+     - 3,000
+   * - lite_regs
+     - AXI4-Lite slave, configuration, counters
+     -
+     - 5,000
+   * - fabric_pipe
+     - two 576-bit register stages
+     -
+     - 2,500
+   * - clocking
+     - lite clock gate and divider, reset synchronizers
+     -
+     - 100
+
+The clock tree, hold buffers (about five on each of the 1,632 macro data,
+address and control inputs), fabric repeaters and repair add about 12,000 to
+14,000 cells, for about 50,000 as placed. The number of drives tracked
+(NUM_DRIVES, 8 to 24, planned 16) is the size lever. It scales the per-drive
+state, the member table and the queue macros (one per 8 drives), and leaves the
+throughput unchanged. It is set after the first placement with clock tree and
+hold repair, from the count that comes nearest 50,000.
+
+Normal operation
+================
+
+Commands
+--------
+
+Every command gets exactly one immediate response: ADMIT, STALL with a reason,
+or ERROR with a reason. A READ that needs a drive also gets a second response
+when the drive completes or is reset. The outcome of every opcode in every
+line state is tabled in the melkweg_wc Interface document, section Command
+outcomes.
+
+A WRITE reserves a line for the host's DMA and sets its fill-pending bit. The
+host then sends COMMIT, which sets the sector dirty bits, or ABORT when its DMA
+failed. A READ that hits serves the dirty sectors from the cache and takes a
+read hold on the line, which RELEASE drops when the host's DMA has finished.
+Sectors that are not dirty are read from the copy that the balancer picks.
+FLUSH asks for a destage of one line or of every dirty line.
+
+A line with a fill pending, a read hold or a copy outstanding is never chosen
+as a victim. A line with a fill pending or a copy outstanding is never claimed
+for destage, except by a replay of its own entry. A read hold does not stop a
+destage.
+
+Map state
+---------
+
+Each set has one tag word, one dirty word and half an in-flight word. The
+layouts are given under Memories. The macros have no bit mask, so every
+update is a read-modify-write of the whole word.
+
+Lookup pipeline
+---------------
+
+Every map access is a slot of the lookup pipeline: host commands, completion
+updates, destage claims and walker steps. One slot is issued every two
+cycles. Reads are sampled on the grant edge A and writes on edge A + 3, which
+has the other parity, so no single-port macro reads and writes in one cycle.
+
+The arbiter grants completion updates first and destage claims second. The
+walker and the host share the rest, and the walker gets at least one slot in
+four while commands wait. A host retrying a stalled WRITE therefore cannot
+starve the update that ends the stall. A host command is granted only when the
+response queue has room for every response still due.
+
+Edges are counted from the edge that accepts the command (edge 0).
+
+===== ====== ======================================================================
+edge  stage  work
+===== ====== ======================================================================
+0     I      descriptor taken into the ingress register and decoded
+1, 2  A      slot granted, set address sampled by the tag, dirty and in-flight
+             macros
+A+1   C      macro outputs taken with forwarding, 4-way compare, hit way, victim,
+             LRU dirty way, member pair ready
+A+2   D      decision and new words registered, queue room of the pair checked
+             and reserved
+A+3   W      words written, response registered, copy chosen by distance, drive
+             slot allocated
+===== ====== ======================================================================
+
+The grant edge is 1 or 2, depending on the slot phase at acceptance. The
+member indices and drives leave the mapper two registers after the ingress
+register, at edge 2, in time for D at edge 3 or 4. The rows leave it at edge 3,
+in time for W.
+
+Forwarding
+~~~~~~~~~~
+
+The next slot reads at A + 2, one edge before this slot writes at A + 3. Its C
+stage therefore takes this slot's D register in place of the macro output when
+the D register holds a write to the same word. Tag and dirty words match on the
+set. In-flight words match on bank and row (set[8:0]), because one in-flight
+word holds two sets and a write of one set's half would otherwise undo the
+other set's change. A slot two places later reads after the write and needs no
+forwarding. Set state written in one cycle is thus seen by a command to the
+same set in the next cycle. The critical path is the macro's clock-to-output,
+the forwarding multiplexer, the 26-bit compares and the hit encode, estimated
+at about 870 ps of the 1,111 ps cycle at SS.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+rsp_valid rises after edge A + 3, which is 4 or 5 cycles after acceptance
+without contention. The limit is 6 cycles port to port, so 1 cycle remains in
+the worse phase. The modulo by the member count is kept to two stages for this
+reason. The D stage only checks and reserves queue room, and the choice by
+distance (two 40-bit differences) is left to W.
+
+A slot every two cycles gives one lookup every two cycles with the ingress
+saturated, internal slots included.
+
+=============== ======================================================= =======
+figure          measured as                                             limit
+=============== ======================================================= =======
+lookup_cycles   cycles per slot over a window with the ingress          2.0
+                saturated, host and internal slots counted
+admit_latency   largest count of edges from acceptance to the edge that   6
+                raises rsp_valid, both slot phases, no contention
+destage_cycles  egress cycles per fully dirty line, lines back to back  4,096
+fabric_latency  fab_clk cycles from fab_in to fab_out                   2
+=============== ======================================================= =======
+
+The testbench prints each as a FIGURE line from its workload run.
+
+Destage
+-------
+
+A destage claims a line and one of 8 entries in a pipeline slot. The claim
+sets both outstanding bits and advances the line's 2-bit epoch. The destage
+mapper gives both drives and rows, and one slot is allocated on each drive.
+The two WRITE commands carry the row, the mask of dirty sectors, the slot and
+the epoch, and each goes out before its first data beat.
+
+Only the dirty sectors are fetched, each as one aligned AXI4 burst of 4 KiB
+(ARLEN 127, 32-byte beats), so no burst crosses a 4 KiB boundary. Two 256x128
+macros side by side form one 256-bit staging bank of 256 beats, which holds
+two sectors. There are two banks. A full bank is sent to copy A and then to
+copy B, which takes 512 egress cycles, while the other bank fills with two
+bursts in flight.
+
+A fully dirty line has 8 banks, so it takes 8 x 512 = 16 x 256 = 4,096 egress
+cycles. A partly dirty line takes 256 cycles per dirty sector. Each fill of
+256 beats has the 512 cycles of the other bank's send, so the DDR may take up
+to 256 cycles to return the first beat of a bank without slowing the destage.
+The first bursts of the next line are issued during the last bank of the
+current one, so lines follow back to back.
+
+A drive command travels on the same egress beat as a data beat, in fields of
+its own. Read misses issued during a destage therefore take no data cycle.
+
+A destage ends when the newest slot of each copy has completed with the line's
+epoch. If both completed OK, an update slot clears the outstanding bits and
+the dirty word, the entry is freed and the destage is counted. If either
+completed with ERROR or ABORTED, the update clears the outstanding bits only
+and the line stays dirty.
+
+Destage requests come from a STALL for lack of a way (the set's least recently
+used dirty way that can be claimed) and from FLUSH. A queue of 4 holds them,
+and a request that finds it full is dropped, because the host's retry will ask
+again. A request for a line that already has an entry is dropped. FLUSH of
+every line runs a sweep that claims set after set, and claims again on the
+same set while claims succeed.
+
+Read balancer
+-------------
+
+A READ that needs a drive can go to either copy. D checks that at least one
+of the pair's drives has room (a free slot, no drive reset in progress, and
+space in the egress queue for its command) and reserves it. W then picks the copy by these rules, in order:
+
+#. the only drive of the pair with room,
+#. the drive with fewer used slots,
+#. the drive whose last position is nearer to this command's drive LBA,
+#. copy A.
+
+A drive's last position is the drive LBA of the first sector of the latest
+READ or WRITE command allocated to it (row x 16 + lowest set bit of the mask).
+When neither drive has room the READ stalls.
+
+In-flight state and replay
+==========================
+
+Each entry records, for each copy, the drive and slot of every command it has
+issued for the line. A copy's outstanding bit clears only when that copy's
+newest slot completes with the line's epoch. The line stays in flight until
+every older slot for it has completed or been aborted. Completions may arrive
+in any order. A completion for a free slot, or with an epoch that is not the
+slot's, is dropped and counted.
+
+A replay re-arms the same entry. An entry marked for replay waits until it has
+no live slot, claims the line again with a new epoch, and sends the whole dirty
+line to both copies in new slots. A WRITE to the line keeps stalling until the
+replay has landed. The 2-bit epoch is wide enough under repeated replays
+because no older slot is still live when the entry claims again. The message
+model checks this (Protocol Models document).
+
+Drive reset
+-----------
+
+A drive reports a reset on ``cpl_`` with status RESET. The drive is blocked at
+once, so no slot is allocated on it, and the completion unit walks its 32
+slots with cpl_ready low. A read slot gets a READ_ERROR response (reason drive
+reset). A destage slot is removed from its entry, and the entry is marked for
+replay. The walk covers every slot allocated to the drive before the drive was
+blocked, including one whose room was reserved in D.
+
+When egress has taken every older command for the drive, the block sends
+RESET_ACK for it on egress and unblocks it. The back end discards every command
+for the drive between its RESET and that RESET_ACK, so a command allocated
+before the RESET_ACK would never complete. Allocation therefore stays blocked
+until RESET_ACK has been sent.
+
+DDR read errors
+---------------
+
+An RRESP other than OKAY on any beat aborts the destage. Fetching stops, the
+remaining beats of issued bursts are taken and discarded, no further data beat
+of the line is sent, and ABORT goes out for both live slots. The entry keeps
+its slots and the line's outstanding bits until each live slot has completed
+with any status. An update slot then clears the outstanding bits, the line
+stays dirty, the entry is freed and READ_ERRORS is counted. Freeing the slots
+earlier would let a late completion of the aborted command be taken for a new
+command in the same slot.
+
+Resets
+======
+
+Each reset input is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. A third flop after the synchronizer (rst_n_q)
+is both asserted and released on a clock edge and drives every synchronous
+reset of the domain. The synchronizer's asynchronously asserted output gates
+only port readies and valids, after their registers. A ready flop with a
+synchronous reset would otherwise still accept a transfer at the first edge
+after assertion. No other flop has an asynchronous reset, because no ASAP7 scan
+flop has one.
+
+No port accepts a transfer while the logic behind it is in reset. The
+outcome of a reset that meets a transfer is given in the melkweg_wc Interface
+document, section Resets at the ports.
+
+=========== ================================================ ===============================
+reset       clears                                           keeps
+=========== ================================================ ===============================
+core_rst_n  pipeline, entries, queues, drive blocks,         map contents, AXI4-Lite
+            configuration, counters, walker state            handshake registers
+lite_rst_n  AXI4-Lite handshake and response registers,      configuration, counters, all
+            the transaction in progress                      core state
+fab_rst_n   both fabric stages                               everything else
+=========== ================================================ ===============================
+
+After a core reset the maps survive and the entries do not. Fill-pending
+bits, read holds and outstanding bits may then be left without an owner. No
+walker pass starts from the reset alone, because the maps may be uninitialized
+(cold start) or about to be restored (power loss). cmd_ready stays low until
+firmware has written the configuration, run a CLEAR or RECOVER pass and set
+CTRL.enable. A RECOVER pass clears every fill-pending bit and read hold and
+asks for a replay of every line with an outstanding bit. A COMMIT for a fill
+that the pass cleared gets ERROR, and the host issues its WRITE again. The
+bring-up sequence is in the melkweg_wc Integration Notes.
+
+While core_rst_n is asserted the AXI4-Lite port accepts nothing, and lite_clk
+keeps running. Its handshake and response registers are reset by lite_rst_n
+alone, so a transaction in progress still gets a response (SLVERR).
+
+Modes
+=====
+
+======== ==================== ==============================================
+mode     clocks               use
+======== ==================== ==============================================
+func     900, 450 and 800 MHz functional operation, scan_en low
+shift    100 MHz              scan_en high, every clock gate open, core_clk
+                              and fab_clk at 100 MHz
+======== ==================== ==============================================
+
+There are 16 scan chains. Chains 0 to 2 hold the 1,152 fabric flops, 384 on
+each, and are clocked by fab_clk. Chains 3 to 15 hold the core and lite flops
+and are balanced within 10% of the longest. Synchronizer flops stay off the
+chains and are listed in the scan report. The scan ports are in the RTL and
+are tied off until insertion.
+
+=================== ================================================
+chain figure        value
+=================== ================================================
+fabric chain length 384
+core chain length   not yet measured (from the scan report at RTL
+                    freeze)
+=================== ================================================
+
+Clocks
+======
+
+========= ========= ============ ============ =================================
+clock     period    setup unc.   hold unc.    source
+========= ========= ============ ============ =================================
+core_clk  1,111 ps  35 ps        8 ps         port core_clk
+lite_clk  2,222 ps  60 ps        8 ps         core_clk through the lite clock gate
+fab_clk   1,250 ps  35 ps        8 ps         port fab_clk
+========= ========= ============ ============ =================================
+
+lite_clk is generated inside the block. An ICGx1 clock gate passes a core_clk
+pulse when its enable is high, and the enable is lite_phase while the divider
+flop is low. The divider flop takes the enable at every core edge, so it is
+high in the cycle after each lite edge and blocks a second edge in a row.
+lite_phase is high in the core cycle that ends at a rising edge of the
+system's AXI4-Lite clock, so lite_clk rises on that edge. After a misaligned
+phase the divider realigns at the next high lite_phase that follows a low
+one. The divider flop has no reset, and it settles in one cycle with
+lite_phase low.
+
+Only the AXI4-Lite interface registers run on lite_clk. The register file runs
+on core_clk and serves a request in the core cycle after a lite edge, so every
+crossing between core and lite is a path of one core period within one tree.
+
+fab_clk is asynchronous to both and clocks only the fabric stages and their
+reset synchronizer. Nothing crosses between fab_clk and the other clocks. The
+fabric bus enters on the west edge and leaves on the east edge through exactly
+two registers, because both neighbours count on that latency.
+
+Memories
+========
+
+================= ===== ============================= ==================================
+macro             count use                           address
+================= ===== ============================= ==================================
+fakeram_256x128   4     tags, one word per set        bank set[1:0], row set[9:2]
+fakeram_256x64    4     dirty bits, one word per set  bank set[1:0], row set[9:2]
+fakeram7_256x32   2     in-flight, one word per two   bank set[0], row set[8:1],
+                        sets                          half set[9]
+fakeram_256x128   4     staging, two 256-bit banks    bank b is macros 2b (bits 127:0)
+                        of 256 beats                  and 2b + 1 (bits 255:128)
+fakeram_256x64    2     drive queue slot records      macro drive div 8,
+                                                      row {drive mod 8, slot}
+================= ===== ============================= ==================================
+
+Each macro sits behind a wrapper (sram_256x128, sram_256x64, sram_256x32).
+The output is registered, so a read sampled at an edge is taken in the next
+cycle and never later.
+
+Word layouts
+------------
+
+Way w of a tag word is at bits [32w+31:32w].
+
+====== ==========================================
+bits   field
+====== ==========================================
+25:0   tag
+26     valid
+27     fill pending
+29:28  read-hold count (0 to 3)
+31:30  LRU age (0 most recent)
+====== ==========================================
+
+Way w of a dirty word is at bits [16w+15:16w], one bit per sector.
+
+Half h of an in-flight word is at bits [16h+15:16h], and way w inside the half
+at [4w+3:4w].
+
+====== ==========================================
+bits   field
+====== ==========================================
+0      copy A outstanding
+1      copy B outstanding
+3:2    epoch
+====== ==========================================
+
+A drive queue slot record is 64 bits.
+
+====== ==========================================
+bits   field
+====== ==========================================
+0      kind (0 read, 1 destage write)
+1      copy (0 A, 1 B)
+4:2    entry
+6:5    epoch
+22:7   host tag
+38:23  sector mask
+50:39  line index
+63:51  0
+====== ==========================================
+
+Floorplan
+=========
+
+Size
+----
+
+=========================================== ===========================
+item                                        area
+=========================================== ===========================
+8 x fakeram_256x128, 16.72 x 84 um          11,236 um2
+6 x fakeram_256x64, 16.72 x 42 um           4,213 um2
+2 x fakeram7_256x32, 8.36 x 42 um           702 um2
+macros                                      16,150 um2
+standard cells after scan, tree and repair  about 7,000 um2 (estimate)
+standard cells, synthesized                 not yet measured (entered
+                                            at RTL freeze)
+=========================================== ===========================
+
+The outline is a 2:1 rectangle, long side east-west, at a starting
+utilization of 52%. The core area is (16,150 um2 + cell area) / 0.52, and the
+width is the square root of twice that. With the estimate this gives about
+44,500 um2, or about 298 x 149 um, planned as 300 x 150 um. The final outline
+is fixed at RTL freeze from the synthesized cell area, rounded up to whole
+rows (0.27 um) and sites (0.054 um).
+
+=================== =========================================
+final figure        value
+=================== =========================================
+core width          not yet fixed (RTL freeze)
+core height         not yet fixed (RTL freeze)
+utilization         not yet measured (first placement)
+=================== =========================================
+
+Regions
+-------
+
+======= ========== ================================== ====================================
+region  width      logic                              macros
+======= ========== ================================== ====================================
+west    about      fabric stage 1 at the west edge,   tags along the north edge, dirty and
+        125 um     ingress, lookup pipeline, walker   in-flight banks along the south edge
+                   in the band between the rows
+middle  about      stripe mappers, lite_regs under    none
+        80 um      the north pins, destage control,
+                   balancer
+east    about      egress, completions, queues,       queues in the north-east, staging in
+        95 um      fabric stage 2 at the east edge    the south-east over the ddr pins
+======= ========== ================================== ====================================
+
+The tag row (84 um) and the dirty row (42 um) leave 24 um of the 150 um
+height. With 2 um halos this is a band of 20 um for the lookup pipeline, whose
+cells take about 900 um2, or about 40% of the band over the west region. The
+east region stacks staging (84 um) and queues (42 um) the same way.
+
+Channels
+--------
+
+The fakeram pins sit on one vertical edge, on M4. Macros therefore go in
+mirrored pairs around a shared channel, flush with the north or south core
+edge and kept clear of the west and east edges for the fabric columns. Each
+channel holds the pin access and about five hold buffers per macro input.
+Signals leave a channel over the macros on M5 and M7, which the macros do not
+block.
+
+================== ============== ================== ===============
+pair               macro inputs   hold buffers       channel width
+================== ============== ================== ===============
+two 256x128        2 x 138        1,380 (80 um2)     8 um
+two 256x64         2 x 74         740 (43 um2)       6 um
+two 256x32         2 x 42         420 (25 um2)       5 um
+================== ============== ================== ===============
+
+Hold buffer area is counted with HB1xp67 (0.058 um2), and at 50% density it
+takes at most 2 um of a channel. The south row of the west region is then
+66.9 + 16.7 um of macros, 17 um of channels, a fabric column of 10 um and
+halos, about 115 um against the 125 um region. The staging row in the east is
+66.9 um of macros, 16 um of channels and a 10 um fabric column, about 95 um.
+
+Pins
+----
+
+Pins on the west and east edges use M4 (pitch 0.048 um), so an edge of 150 um
+has about 3,100 tracks. Pins on the north and south edges use M5 (pitch
+0.048 um), about 6,200 tracks.
+
+====== ==================================== ===== ============
+edge   port groups                          pins  track use
+====== ==================================== ===== ============
+west   cmd, rsp, fab_in                     772   25%
+east   egr, cpl, fab_out                    930   30%
+south  ddr                                  308   5%
+north  lite, lite_phase, clocks, resets,    145   2%
+       scan
+====== ==================================== ===== ============
+
+fab_in[i] and fab_out[i] are at the same height, spread over the whole edge
+(about 0.26 um apart), so each bit runs straight across. Pin order and sides
+are listed in the melkweg_wc Integration Notes.
+
+Layers
+------
+
+Signals use M1 to M7, and M8 and M9 carry power only. Over the macros only M6
+runs east-west (the macros block M1 to M4, and M5 and M7 are vertical). The
+fabric bus crosses the macros on M6, where its 576 bits take about 25% of the
+2,340 tracks of a 150 um edge, so M6 power straps are kept sparse over the
+macros. The fabric tree serves only
+the two fabric columns, about 280 um apart, and is balanced across them. One
+core tree serves flops and macro clock pins, with a branch for each cluster
+and the lite clock gate near the root. Registers at ports sit near their
+clock's mean arrival.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh. The M9
+straps are the block's supply pins. The macros' M4 supply pins are joined by
+at least two M5 straps across each macro.
+
+Static IR drop is at most 2.5% per rail, 17.5 mV of the 0.70 V typical supply,
+measured from the M9 pins. For the analysis each macro counts at a fixed power.
+
+================= ===== ========== ==========
+macro             count each       total
+================= ===== ========== ==========
+fakeram_256x128   8     2.0 mW     16.0 mW
+fakeram_256x64    6     1.2 mW     7.2 mW
+fakeram7_256x32   2     0.7 mW     1.4 mW
+================= ===== ========== ==========
+
+The macros thus count 24.6 mW. Cell power comes from the activity of the
+workload run. The total is estimated at about 45 mW, or about 64 mA per rail.
+
+=================== =======================================
+IR figure           value
+=================== =======================================
+VDD drop            not yet measured (first routed run)
+VSS drop            not yet measured (first routed run)
+=================== =======================================
+
+Vt plan
+=======
+
+No SLVT cell is used anywhere. The flow's setup makes a run-time copy of the
+kit's lists without any SLVT LEF, Liberty or GDS. RVT is the first choice, and
+every flop and clock buffer is RVT. LVT is used where timing needs it, and a
+recovery step after routing swaps LVT cells with slack back to RVT. The Vt
+report counts cells by Vt in the netlist, the DEF and the GDS. It must show
+zero SLVT and at least 25% RVT among standard cells.
+
+Timing is signed at SS, TT and FF with 5% OCV. The SRAM macros have only a
+typical view and are derated by 10%, so every figure that rests on them is an
+estimate.
+
+Verification plan
+=================
+
+Two Murphi models check the map protocol before its RTL. The message model
+covers WRITE, COMMIT, ABORT, read holds, destage, completions in any order,
+drive reset, core reset, replay and the 2-bit epoch, with one line and two
+drives. The pipeline model covers the lookup pipeline cycle by cycle with its
+tables, slot arbiter and forwarding, with two sets that share an in-flight
+word. What each model leaves out is stated in the Protocol Models document.
+Each counterexample found becomes a testbench run. ``make model`` runs them,
+outside CI.
+
+The reference model is written in SystemVerilog from this specification and
+the melkweg_wc Interface document, and serves as the scoreboard of the
+self-checking top-level testbench, which is also written from these two
+documents and not from the RTL. Its workload run sustains traffic, prints the four
+FIGURE lines and gives the activity for power. Its other runs cover the cases
+in the Design Review document, each reset alone in mid-traffic and an access in
+the first cycle after each reset ends.
+
+The ``signoff`` command checks the testbench on RTL and netlists, coverage,
+mutants, equivalence, clock-domain crossings, timing in both modes, port
+budgets, placement, routing, the power grid, IR drop, DRC and LVS. The
+project's own scripts cover the rest.
+
+====================== ==================================================
+script                 checks
+====================== ==================================================
+chain flush            a pattern through every one of the 16 chains
+four-state run         Icarus, no control output unknown after reset
+Vt report              zero SLVT and at least 25% RVT in netlist, DEF, GDS
+floorplan check        utilization, keep-outs, pin sides, macro
+                       orientation, chains, routing layers
+port register skew     port registers near their clock's mean arrival
+====================== ==================================================
+
+Figures marked as not yet measured are entered from runs. Every other figure
+in this document is a derivation or an estimate.
