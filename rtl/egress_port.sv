@@ -1,0 +1,254 @@
+module egress_port
+  import melkweg_wc_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  input  logic                      egd_valid,
+  input  logic [BEAT_W-1:0]         egd_data,
+  input  logic [DRIVE_W-1:0]        egd_drive,
+  input  logic [SLOT_W-1:0]         egd_slot,
+  input  logic                      egd_first,
+  input  logic                      egd_last,
+  output logic [1:0]                egd_held,
+  output logic                      write_queued,
+
+  input  logic                      dcm_valid,
+  output logic                      dcm_ready,
+  input  logic [DRIVE_W-1:0]        dcm_drive,
+  input  logic [1:0]                dcm_opcode,
+  input  logic [ROW_W-1:0]          dcm_line,
+  input  logic [SECTORS-1:0]        dcm_mask,
+  input  logic [SLOT_W-1:0]         dcm_slot,
+  input  logic [EPOCH_W-1:0]        dcm_epoch,
+
+  input  logic                      rdc_valid,
+  input  logic [DRIVE_W-1:0]        rdc_drive,
+  input  logic [SLOT_W-1:0]         rdc_slot,
+  input  logic [ROW_W-1:0]          rdc_line,
+  input  logic [SECTORS-1:0]        rdc_mask,
+
+  input  logic                      ack_valid,
+  output logic                      ack_ready,
+  input  logic [DRIVE_W-1:0]        ack_drive,
+
+  output logic                      cmd_room,
+
+  output logic                      egr_valid,
+  input  logic                      egr_ready,
+  output logic                      egr_data_valid,
+  output logic [BEAT_W-1:0]         egr_data,
+  output logic [DRIVE_W-1:0]        egr_data_drive,
+  output logic [SLOT_W-1:0]         egr_data_slot,
+  output logic                      egr_data_first,
+  output logic                      egr_data_last,
+  output logic                      egr_cmd_valid,
+  output logic [DRIVE_W-1:0]        egr_cmd_drive,
+  output logic [1:0]                egr_cmd_opcode,
+  output logic [ROW_W-1:0]          egr_cmd_line,
+  output logic [SECTORS-1:0]        egr_cmd_mask,
+  output logic [SLOT_W-1:0]         egr_cmd_slot,
+  output logic [EPOCH_W-1:0]        egr_cmd_epoch
+);
+
+  localparam int DATA_DEPTH = 2;
+  localparam int COMMAND_DEPTH = 4;
+
+  typedef struct packed {
+    logic [BEAT_W-1:0]  data;
+    logic [DRIVE_W-1:0] drive;
+    logic [SLOT_W-1:0]  slot;
+    logic               first;
+    logic               last;
+  } data_beat_t;
+
+  typedef struct packed {
+    logic [BEAT_W-1:0]  data;
+    logic               first;
+    logic               last;
+  } data_payload_t;
+
+  typedef struct packed {
+    logic [DRIVE_W-1:0] drive;
+    logic [1:0]         opcode;
+    logic [ROW_W-1:0]   line;
+    logic [SECTORS-1:0] mask;
+    logic [SLOT_W-1:0]  slot;
+    logic [EPOCH_W-1:0] epoch;
+  } drive_command_t;
+
+  data_payload_t       data_queue [DATA_DEPTH];
+  data_payload_t       queued_payload;
+  logic [DRIVE_W+SLOT_W-1:0] data_key [DATA_DEPTH];
+  logic [1:0]          data_count;
+  drive_command_t      command_queue [COMMAND_DEPTH];
+  logic [2:0]          command_count;
+
+  logic                out_valid;
+  logic                out_data_valid;
+  logic                out_command_valid;
+  logic [BEAT_W-1:0]   out_payload;
+  logic [DRIVE_W-1:0]  out_drive;
+  logic [SLOT_W-1:0]   out_slot;
+  logic                out_first;
+  logic                out_last;
+  drive_command_t      out_command;
+
+  data_beat_t          incoming;
+  data_beat_t          data_candidate;
+  logic                load;
+  logic                data_from_queue;
+  logic                data_go;
+  logic                data_pop;
+  logic                data_push;
+  logic [1:0]          data_slot;
+
+  drive_command_t      command_head;
+  drive_command_t      command_new;
+  logic [2:0]          write_count;
+  logic                whole_drive;
+  logic                command_blocked;
+  logic                command_go;
+  logic                command_push;
+  logic [2:0]          command_slot;
+
+  function automatic logic key_match(input logic [DRIVE_W-1:0] drive, input logic [SLOT_W-1:0] slot, input logic [DRIVE_W+SLOT_W-1:0] key, input logic drive_only);
+    return (drive == key[DRIVE_W+SLOT_W-1:SLOT_W]) & (drive_only | (slot == key[SLOT_W-1:0]));
+  endfunction
+
+  assign incoming = {egd_data, egd_drive, egd_slot, egd_first, egd_last};
+  assign egd_held = {1'b0, out_valid} + data_count;
+
+  // beat assembly
+  assign load = ~out_valid | egr_ready;
+  assign data_from_queue = (data_count != 2'd0);
+  assign queued_payload = data_queue[0];
+  assign data_candidate = data_from_queue ? {queued_payload.data, data_key[0], queued_payload.first, queued_payload.last} : incoming;
+  assign data_go = load & (data_from_queue | egd_valid);
+
+  // An ABORT or RESET_ACK waits while a data beat for its slot or drive is still held here or
+  // arriving, because the drive must see that beat before the command.
+  assign command_head = command_queue[0];
+  assign whole_drive = (command_head.opcode == DCMD_RESET_ACK);
+  assign command_blocked = command_head.opcode[1] & (((data_count != 2'd0) & key_match(command_head.drive, command_head.slot, data_key[0], whole_drive)) | ((data_count == 2'd2) & key_match(command_head.drive, command_head.slot, data_key[1], whole_drive)) | (egd_valid & key_match(command_head.drive, command_head.slot, {egd_drive, egd_slot}, whole_drive)));
+  assign command_go = load & (command_count != 3'd0) & ~command_blocked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_data_valid <= 1'b0;
+      out_command_valid <= 1'b0;
+      out_drive <= '0;
+      out_slot <= '0;
+      out_first <= 1'b0;
+      out_last <= 1'b0;
+      out_command <= '0;
+    end else if (load) begin
+      out_valid <= data_go | command_go;
+      out_data_valid <= data_go;
+      out_command_valid <= command_go;
+      if (data_go) begin
+        out_drive <= data_candidate.drive;
+        out_slot <= data_candidate.slot;
+        out_first <= data_candidate.first;
+        out_last <= data_candidate.last;
+      end
+      if (command_go) begin
+        out_command <= command_head;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_go) begin
+      out_payload <= data_candidate.data;
+    end
+  end
+
+  assign egr_valid = out_valid;
+  assign egr_data_valid = out_data_valid;
+  assign egr_data = out_payload;
+  assign egr_data_drive = out_drive;
+  assign egr_data_slot = out_slot;
+  assign egr_data_first = out_first;
+  assign egr_data_last = out_last;
+  assign egr_cmd_valid = out_command_valid;
+  assign egr_cmd_drive = out_command.drive;
+  assign egr_cmd_opcode = out_command.opcode;
+  assign egr_cmd_line = out_command.line;
+  assign egr_cmd_mask = out_command.mask;
+  assign egr_cmd_slot = out_command.slot;
+  assign egr_cmd_epoch = out_command.epoch;
+
+  // data skid
+  assign data_pop = data_go & data_from_queue;
+  assign data_push = egd_valid & ~(data_go & ~data_from_queue);
+  assign data_slot = data_count - {1'b0, data_pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_count <= '0;
+    end else begin
+      data_count <= data_count + {1'b0, data_push} - {1'b0, data_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < DATA_DEPTH; index++) begin
+      if (data_push && data_slot == 2'(index)) begin
+        data_queue[index] <= {egd_data, egd_first, egd_last};
+        data_key[index] <= {egd_drive, egd_slot};
+      end else if (data_pop && index + 1 < DATA_DEPTH) begin
+        data_queue[index] <= data_queue[index+1];
+        data_key[index] <= data_key[index+1];
+      end
+    end
+  end
+
+  // command queue
+  assign dcm_ready = ~rdc_valid & (command_count != 3'(COMMAND_DEPTH));
+  assign ack_ready = ~rdc_valid & ~dcm_valid & (command_count != 3'(COMMAND_DEPTH));
+  assign command_push = rdc_valid | (dcm_valid & dcm_ready) | (ack_valid & ack_ready);
+  assign command_slot = command_count - {2'b0, command_go};
+  assign cmd_room = (command_count <= 3'(COMMAND_DEPTH - 2));
+
+  always_comb begin
+    if (rdc_valid) begin
+      command_new = {rdc_drive, DCMD_READ, rdc_line, rdc_mask, rdc_slot, 2'b00};
+    end else if (dcm_valid) begin
+      command_new = {dcm_drive, dcm_opcode, dcm_line, dcm_mask, dcm_slot, dcm_epoch};
+    end else begin
+      command_new = {ack_drive, DCMD_RESET_ACK, {(ROW_W+SECTORS+SLOT_W+EPOCH_W){1'b0}}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_count <= '0;
+    end else begin
+      command_count <= command_count + {2'b0, command_push} - {2'b0, command_go};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < COMMAND_DEPTH; index++) begin
+      if (command_push && command_slot == 3'(index)) begin
+        command_queue[index] <= command_new;
+      end else if (command_go && index + 1 < COMMAND_DEPTH) begin
+        command_queue[index] <= command_queue[index+1];
+      end
+    end
+  end
+
+  // queued destage WRITEs
+  assign write_queued = (write_count != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_count <= '0;
+    end else begin
+      write_count <= write_count + {2'b0, command_push & (command_new.opcode == DCMD_WRITE)} - {2'b0, command_go & (command_head.opcode == DCMD_WRITE)};
+    end
+  end
+
+endmodule
