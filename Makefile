@@ -1,0 +1,162 @@
+DESIGN := melkweg_wc
+BUILD ?= build/$(DESIGN)
+PLATFORM := build/platform
+LOGS = $(BUILD)/logs
+
+# OpenROAD and Yosys run on 8 threads, or fewer when the machine gives fewer
+CORES ?= 8
+THREADS := $(shell if [ $(CORES) -lt 8 ]; then echo $(CORES); else echo 8; fi)
+
+RTL_FILES ?= rtl/melkweg_wc_pkg.sv $(sort $(filter-out rtl/melkweg_wc_pkg.sv,$(wildcard rtl/*.sv)))
+SDC_FUNC ?= constraints/melkweg_wc_func.sdc
+SDC_SHIFT ?= constraints/melkweg_wc_shift.sdc
+
+export RESULTS = $(BUILD)
+export RTL_FILES SDC_FUNC SDC_SHIFT THREADS
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR ?= /tmp
+export TERM ?= dumb
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all setup synth floorplan global-place place cts route final gds model signoff ci ci-flow \
+  floorplan-check vt-report clean FORCE
+
+OPENROAD = openroad -exit -no_init
+TOOLS := $(shell yosys -V; openroad -version 2>/dev/null)
+
+# A stage is redone only when the content of its inputs changes: each stage depends on a hash of its
+# inputs, and the hash file is rewritten only when the hash differs.
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ echo "$(TOOLS) $(THREADS)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+all: place
+
+# kit copy without SLVT
+setup: build/platform.done
+
+build/platform.hash: flow/setup.tcl FORCE
+	$(hash_inputs)
+
+build/platform.done: build/platform.hash
+	tclsh flow/setup.tcl
+	cp $< $@
+
+# synthesis
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.hash: $(RTL_FILES) flow/synth.tcl flow/config.tcl build/platform.done FORCE
+	$(hash_inputs)
+
+$(BUILD)/synth.v: $(BUILD)/synth.hash
+	@mkdir -p $(LOGS)
+	yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl
+	tclsh scripts/vt_report.tcl $@ | tee $(BUILD)/reports/vt_synth.txt
+
+# floorplan: scan flops, outline, macros, pins, taps, fabric columns, power grid
+floorplan: $(BUILD)/floorplan.odb
+
+FLOORPLAN_SCRIPTS := flow/config.tcl flow/load.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
+  flow/pins.tcl flow/fabric_columns.tcl flow/pdn.tcl
+
+$(BUILD)/floorplan.hash: $(BUILD)/synth.v $(FLOORPLAN_SCRIPTS) FORCE
+	$(hash_inputs)
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.hash
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
+
+# global placement and scan stitching
+global-place: $(BUILD)/placed.odb
+
+$(BUILD)/placed.hash: $(BUILD)/floorplan.odb flow/config.tcl flow/load.tcl flow/timing.tcl \
+  flow/global_place.tcl flow/scan_stitch.tcl $(SDC_FUNC) FORCE
+	$(hash_inputs)
+
+$(BUILD)/placed.odb: $(BUILD)/placed.hash
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/global_place.log
+
+# electrical repair, detailed placement and the placed timing
+place: $(BUILD)/detailed.odb
+
+$(BUILD)/detailed.hash: $(BUILD)/placed.odb flow/config.tcl flow/load.tcl flow/timing.tcl \
+  flow/detail_place.tcl flow/reports.tcl $(SDC_FUNC) FORCE
+	$(hash_inputs)
+
+$(BUILD)/detailed.odb: $(BUILD)/detailed.hash
+	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/detail_place.log
+
+# clock tree with the memories on the register tree, then setup and hold repair
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/cts.hash: $(BUILD)/detailed.odb flow/config.tcl flow/load.tcl flow/timing.tcl flow/cts.tcl \
+  flow/reports.tcl $(SDC_FUNC) FORCE
+	$(hash_inputs)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.hash
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+
+# global and detailed routing, filler
+route: $(BUILD)/routed.odb
+
+$(BUILD)/routed.hash: $(BUILD)/cts.odb flow/config.tcl flow/load.tcl flow/timing.tcl flow/route.tcl \
+  flow/reports.tcl $(SDC_FUNC) FORCE
+	$(hash_inputs)
+
+$(BUILD)/routed.odb: $(BUILD)/routed.hash
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+
+# final views, parasitics and reports
+final: $(BUILD)/final.odb
+
+$(BUILD)/final.hash: $(BUILD)/routed.odb flow/config.tcl flow/load.tcl flow/timing.tcl flow/final.tcl \
+  flow/reports.tcl $(SDC_FUNC) FORCE
+	$(hash_inputs)
+
+$(BUILD)/final.odb: $(BUILD)/final.hash
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
+
+# layout stream: the kit's cell layouts merged into the routed DEF
+gds: $(BUILD)/final.gds
+
+$(BUILD)/gds.hash: $(BUILD)/final.odb flow/gds.py build/platform.done FORCE
+	$(hash_inputs)
+
+$(BUILD)/final.gds: $(BUILD)/gds.hash
+	LYT=$(PLATFORM)/klayout/asap7.lyt DEF=$(BUILD)/final.def GDS=$@ \
+	  LEFS="$(abspath $(wildcard $(PLATFORM)/lef/asap7_tech*.lef) $(filter-out %tech_1x_201209.lef,$(wildcard $(PLATFORM)/lef/*.lef)))" \
+	  CELL_GDS="$(abspath $(wildcard $(PLATFORM)/gds/*.gds))" \
+	  klayout -zz -r flow/gds.py 2>&1 | tee $(LOGS)/gds.log
+	tclsh scripts/vt_report.tcl $(BUILD)/final.def $@ | tee $(BUILD)/reports/vt_final.txt
+
+# the whole block to GDS, then sign-off and the project's own checks
+signoff: $(BUILD)/final.gds
+	signoff run signoff/$(DESIGN).toml
+	tclsh scripts/vt_report.tcl $(BUILD)/synth.v $(BUILD)/final.def $(BUILD)/final.gds
+	DB=$(BUILD)/final.odb FLOORPLAN_DB=$(BUILD)/floorplan.odb $(OPENROAD) scripts/floorplan_check.tcl
+
+# checks of the flow's own results
+ci-flow: $(BUILD)/placed.odb
+	SDC=$(SDC_FUNC) $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_checks_func.log
+	SDC=$(SDC_SHIFT) $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_checks_shift.log
+
+floorplan-check: $(BUILD)/placed.odb
+	DB=$< FLOORPLAN_DB=$(BUILD)/floorplan.odb $(OPENROAD) scripts/floorplan_check.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
+
+vt-report: $(BUILD)/synth.v
+	tclsh scripts/vt_report.tcl $(wildcard $(BUILD)/synth.v $(BUILD)/final.def $(BUILD)/final.gds)
+
+ci:
+	bash scripts/ci.sh
+
+# protocol models
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf $(BUILD) $(PLATFORM) build/platform.hash build/platform.done
+
+FORCE:

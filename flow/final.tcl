@@ -1,0 +1,22 @@
+source flow/config.tcl
+set input_db $results/routed.odb
+source flow/load.tcl
+set ::clock_tree_built 1
+source flow/timing.tcl
+
+# views of the routed block, written before extraction, which drops the router's patches
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog $results/final.v
+write_verilog -include_pwr_gnd $results/final_power.v
+
+# parasitics from the kit's extraction rules, one set for every corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $results/final.spef
+}
+
+set stage final
+source flow/reports.tcl

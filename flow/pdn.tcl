@@ -1,0 +1,42 @@
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cell grid: M1 and M2 rails, M5 and M6 straps, M8 and M9 mesh with the block's pins on M9
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.2
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 24.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 24.0 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# the cut pitches keep V5 to V8 arrays at the spacing of the rule deck, which is wider than the LEF's
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macro grids: two M5 straps across each macro join its M4 supply pins, and M6 stays sparse over
+# the macros to leave its tracks for the fabric bus
+foreach master $macro_masters {
+  set width [expr {double([[[ord::get_db] findMaster $master] getWidth]) / $dbu}]
+  define_pdn_grid -name $master -macro -cells $master -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
+  add_pdn_stripe -grid $master -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$width / 2}] \
+    -offset [expr {$width / 4 - 0.1}]
+  add_pdn_stripe -grid $master -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 4.0
+  add_pdn_connect -grid $master -layers {M4 M5}
+  add_pdn_connect -grid $master -layers {M5 M6}
+  add_pdn_connect -grid $master -layers {M5 M8} -cut_pitch 0.114
+}
+
+pdngen
+
+# every supply pin joined, every net reaching the block pins
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+cores=${CI_CORES:-$(nproc)}
+bench_cores=$(( cores >= 8 ? 4 : 1 ))
+flow_cores=$(( cores > bench_cores ? cores - bench_cores : 1 ))
+config=signoff/melkweg_wc.toml
+placed=build/melkweg_wc/placed.odb
+mkdir -p build/ci
+passed=0
+failed=0
+
+record() {
+    if [ "$2" -eq 0 ]; then
+        echo "PASS $1"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $1 (exit $2)"
+        failed=$((failed + 1))
+    fi
+}
+
+step() {
+    local name=$1
+    shift
+    echo "== $name: $*"
+    "$@"
+    record "$name" $?
+}
+
+# lock, design and bench run beside the flow
+echo "== signoff sources: log in build/ci/signoff-sources.log"
+signoff run $config -j $bench_cores --only lock,design,bench --out build/signoff-ci > build/ci/signoff-sources.log 2>&1 &
+sources=$!
+
+step four-state bash scripts/four_state.sh
+
+# flow through global placement, then its constraints, taps, floorplan and scan
+echo "== flow: make ci-flow CORES=$flow_cores"
+make ci-flow CORES=$flow_cores
+flow_status=$?
+record flow $flow_status
+if [ $flow_status -eq 0 ]; then
+    step signoff-early signoff run $config -j $cores --early $placed --out build/signoff-early
+    step floorplan-scan make floorplan-check
+else
+    echo "the flow failed, so the early run and the floorplan check count as failed"
+    record signoff-early 1
+    record floorplan-scan 1
+fi
+
+wait $sources
+status=$?
+cat build/ci/signoff-sources.log
+record signoff-sources $status
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,440 @@
+source flow/config.tcl
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_db $::env(DB)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc check {condition text} {
+  global failures
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "PASS $text"
+  } else {
+    puts "FAIL $text"
+    incr failures
+  }
+}
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+
+# the flow's own settings
+check {$start_utilization == 0.52} "flow starts at 52% utilization ($start_utilization)"
+check {$aspect_ratio == 2.0} "flow outline is 2:1 ($aspect_ratio)"
+check {$top_signal_layer eq "M7" && [lindex [split $signal_layers -] end] eq "M7" && [lindex [split $clock_layers -] end] eq "M7"} \
+  "flow routes signals and clocks up to M7 ($signal_layers, $clock_layers)"
+check {$power_layers eq {M8 M9} && $supply_pin_layer eq "M9"} "flow keeps M8 and M9 for power with the supply pins on M9"
+check {$scan_chains == 16 && $fabric_chains == 3} "flow stitches 16 chains, 3 of them fabric"
+
+# outline
+check {$die_width > $die_height && abs($die_width / $die_height - 2.0) <= 0.02} \
+  [format "outline %.2f x %.2f um is 2:1 with the long side east-west" $die_width $die_height]
+
+# starting utilization, from the floorplan database: cells and macros over the core, taps aside
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(FLOORPLAN_DB)
+set start_block [[$start_db getChip] getBlock]
+set used 0.0
+foreach inst [$start_block getInsts] {
+  set master [$inst getMaster]
+  if {![string match TAPCELL* [$master getName]]} {
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set start_core [$start_block getCoreArea]
+set start_utilization_found [expr {100.0 * $used / (double([$start_core dx]) * [$start_core dy])}]
+check {abs($start_utilization_found - 52.0) <= 2.0} [format "starting utilization %.1f%% is within 2 points of 52%%" $start_utilization_found]
+
+# macros by group
+set regions {
+  tags    fakeram_256x128 u_lookup_pipeline.* west north 4
+  dirty   fakeram_256x64  u_lookup_pipeline.* west south 4
+  flight  fakeram7_256x32 u_lookup_pipeline.* west south 2
+  staging fakeram_256x128 u_destage_engine.*  east south 4
+  queues  fakeram_256x64  u_drive_queues.*    east north 2
+}
+set west_limit [expr {[um [$core xMin]] + 125.0 / 300.0 * $core_width}]
+set east_limit [expr {[um [$core xMax]] - 95.0 / 300.0 * $core_width}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach {group master pattern side edge count} $regions {
+  set found {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  check {[llength $found] == $count} "$group: $count x $master ([llength $found])"
+  foreach inst $found {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    set orient [$inst getOrient]
+    if {$side eq "west"} {
+      check {[um [$box xMax]] <= $west_limit} [format "%s %s lies in the west region (east side %.1f um)" $group $name [um [$box xMax]]]
+    } else {
+      check {[um [$box xMin]] >= $east_limit} [format "%s %s lies in the east region (west side %.1f um)" $group $name [um [$box xMin]]]
+    }
+    if {$edge eq "north"} {
+      check {[$box yMax] == [$core yMax]} "$group $name is flush with the north core edge"
+      check {$orient in {R0 MY}} "$group $name faces its read port down ($orient)"
+    } else {
+      check {[$box yMin] == [$core yMin]} "$group $name is flush with the south core edge"
+      check {$orient in {MX R180}} "$group $name faces its read port up ($orient)"
+    }
+  }
+}
+
+# each macro's pin edge faces a channel with room for five buffers per input of the two macros there, half full
+set buffer [[ord::get_db] findMaster $hold_buffer]
+set buffer_area [expr {[um [$buffer getWidth]] * [um [$buffer getHeight]]}]
+proc inputs {inst} {
+  set count 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && [$mterm getName] ne "clk"} {
+      incr count
+    }
+  }
+  return $count
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set east_pins [expr {[$inst getOrient] in {MY R180}}]
+  set facing ""
+  set gap 1e9
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+      continue
+    }
+    set distance [expr {$east_pins ? [$other_box xMin] - [$box xMax] : [$box xMin] - [$other_box xMax]}]
+    if {$distance >= 0 && $distance < $gap} {
+      set gap $distance
+      set facing $other
+    }
+  }
+  set name [$inst getName]
+  if {$facing eq ""} {
+    check 0 "$name has no macro across its pin edge"
+    continue
+  }
+  set facing_east [expr {[$facing getOrient] in {MY R180}}]
+  check {$facing_east != $east_pins} "$name faces the pin edge of [$facing getName]"
+  set needed [expr {5 * ([inputs $inst] + [inputs $facing]) * $buffer_area / 0.5}]
+  set room [expr {([um $gap] - 2 * $macro_halo) * [um [$box getDY]]}]
+  check {$room >= $needed} [format "%s channel %.2f um holds %.0f um2 for %.0f um2 of hold buffers" $name [um $gap] $room $needed]
+}
+
+# keep-out: no row and no standard cell within the halo of a macro
+foreach inst $macros {
+  set box [$inst getBBox]
+  set halo [expr {int(round($macro_halo * $dbu))}]
+  set low_x [expr {[$box xMin] - $halo}]
+  set low_y [expr {[$box yMin] - $halo}]
+  set high_x [expr {[$box xMax] + $halo}]
+  set high_y [expr {[$box yMax] + $halo}]
+  set intruders 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < $high_x && [$row_box xMax] > $low_x && [$row_box yMin] < $high_y && [$row_box yMax] > $low_y} {
+      incr intruders
+    }
+  }
+  check {$intruders == 0} "[$inst getName] keeps rows $macro_halo um away ($intruders rows inside)"
+}
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set macro_box [$macro getBBox]
+    set halo [expr {int(round($macro_halo * $dbu))}]
+    if {[$box xMin] < [$macro_box xMax] + $halo && [$box xMax] > [$macro_box xMin] - $halo &&
+        [$box yMin] < [$macro_box yMax] + $halo && [$box yMax] > [$macro_box yMin] - $halo} {
+      incr intruders
+    }
+  }
+}
+check {$intruders == 0} "no standard cell within a macro's keep-out ($intruders)"
+
+# pins by interface and edge
+set sides {
+  cmd_* west rsp_* west fab_in* west
+  egr_* east cpl_* east fab_out* east
+  ddr_* south
+  lite_* north scan_* north core_clk north fab_clk north core_rst_n north lite_rst_n north fab_rst_n north
+}
+set positions [dict create]
+set misplaced {}
+set high_pins {}
+set unmatched {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set pins [$bterm getBPins]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach pin $pins {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $supply_pin_layer} {
+          lappend high_pins $name
+        }
+      }
+    }
+    continue
+  }
+  set side ""
+  foreach {pattern edge} $sides {
+    if {[string match $pattern $name]} {
+      set side $edge
+      break
+    }
+  }
+  if {$side eq "" || [llength $pins] != 1} {
+    lappend unmatched $name
+    continue
+  }
+  set box [[lindex $pins 0] getBBox]
+  set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getRoutingLevel]
+  if {$layer > [[$tech findLayer M7] getRoutingLevel]} {
+    lappend high_pins $name
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict set positions $name [list $x $y]
+  set found [expr {[$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" :
+    [$box yMin] == [$die yMin] ? "south" : [$box yMax] == [$die yMax] ? "north" : "inside"}]
+  if {$found ne $side} {
+    lappend misplaced "$name ($found)"
+  }
+}
+check {[llength $unmatched] == 0} "every port belongs to an interface and has one pin ([lrange $unmatched 0 5])"
+check {[llength $misplaced] == 0} "every port is on its interface's edge ([llength $misplaced]: [lrange $misplaced 0 5])"
+check {[llength $high_pins] == 0} "signal pins are on M7 or below and supply pins on $supply_pin_layer ([lrange $high_pins 0 5])"
+
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set fab_clk_x [lindex [dict get $positions fab_clk] 0]
+check {abs($fab_clk_x - $middle) <= 0.01 * [$die dx]} [format "fab_clk is at the middle of the north edge (%.2f um off)" [um [expr {$fab_clk_x - $middle}]]]
+
+# the fabric bus: bit i in and out at one height, spread over the edge, in bit order
+set same 1
+set low 1e12
+set high -1e12
+set previous -1e12
+set ordered 1
+for {set bit 0} {[dict exists $positions "fab_in\[$bit\]"]} {incr bit} {
+  set y [lindex [dict get $positions "fab_in\[$bit\]"] 1]
+  if {![dict exists $positions "fab_out\[$bit\]"] || [lindex [dict get $positions "fab_out\[$bit\]"] 1] != $y} {
+    set same 0
+  }
+  set low [expr {min($low, $y)}]
+  set high [expr {max($high, $y)}]
+  if {$y <= $previous} {
+    set ordered 0
+  }
+  set previous $y
+}
+check {$bit == 576 && $same} "fab_in\[i\] and fab_out\[i\] share a height for all $bit bits"
+check {$high - $low >= 0.9 * [$core dy]} [format "the fabric bus spans %.0f%% of the edge" [expr {100.0 * ($high - $low) / [$core dy]}]]
+check {$ordered} "the fabric bus is in bit order"
+
+# bit order within every other bus
+set disordered {}
+set buses [dict create]
+dict for {name position} $positions {
+  if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
+    dict set buses $bus $bit $position
+  }
+}
+dict for {bus bits} $buses {
+  set sequence {}
+  foreach bit [lsort -integer [dict keys $bits]] {
+    lassign [dict get $bits $bit] x y
+    lappend sequence [expr {$x == [$die xMin] || $x == [$die xMax] ? $y : $x}]
+  }
+  if {$sequence ne [lsort -real $sequence] && $sequence ne [lsort -real -decreasing $sequence]} {
+    lappend disordered $bus
+  }
+}
+check {[llength $disordered] == 0} "every bus is in bit order along its edge ($disordered)"
+
+# staging banks over the ddr_ pins
+set staging_low 1e12
+set staging_high -1e12
+foreach inst $macros {
+  if {[string match u_destage_engine.* [$inst getName]]} {
+    set staging_low [expr {min($staging_low, [[$inst getBBox] xMin])}]
+    set staging_high [expr {max($staging_high, [[$inst getBBox] xMax])}]
+  }
+}
+set outside 0
+dict for {name position} $positions {
+  if {[string match ddr_* $name] && ([lindex $position 0] < $staging_low || [lindex $position 0] > $staging_high)} {
+    incr outside
+  }
+}
+check {$outside == 0} "ddr_ pins lie under the staging banks ($outside outside)"
+
+# layers: signal wiring up to M7 only, power straps on M8 and M9
+set top_level [[$tech findLayer M7] getRoutingLevel]
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+        incr high_wires
+      }
+    }
+  }
+}
+check {$high_wires == 0} "no signal wire above M7 ($high_wires)"
+set strap_layers {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        lappend strap_layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+}
+check {"M8" in $strap_layers && "M9" in $strap_layers} "the supply mesh has straps on M8 and M9"
+
+# scan chains, when stitched: traced from scan_in through SI and QN, through buffers, to scan_out
+proc loads_through_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[loads_through_buffers [$output getNet]]
+        }
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found $bterm
+    }
+  }
+  return $found
+}
+
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}
+
+set scan_flops {}
+set stitched 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend scan_flops $inst
+    if {[[$inst findITerm SI] getNet] ne [[$inst findITerm QN] getNet]} {
+      set stitched 1
+    }
+  }
+}
+if {!$stitched} {
+  puts "NOTE scan chains are not stitched yet; [llength $scan_flops] scan flops"
+} else {
+  set lengths {}
+  set on_chain 0
+  set broken {}
+  set mixed {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set roots {}
+    while {1} {
+      set next [loads_through_buffers $net]
+      if {[llength $next] != 1} {
+        lappend broken "$chain after $length ([llength $next] successors)"
+        break
+      }
+      set next [lindex $next 0]
+      if {[string match "*dbBTerm*" $next]} {
+        if {[$next getName] ne "scan_out\[$chain\]"} {
+          lappend broken "$chain ends at [$next getName]"
+        }
+        break
+      }
+      set inst [$next getInst]
+      incr length
+      dict set roots [clock_root $inst] 1
+      set net [[$inst findITerm QN] getNet]
+      if {$length > [llength $scan_flops]} {
+        lappend broken "$chain loops"
+        break
+      }
+    }
+    lappend lengths $length
+    incr on_chain $length
+    set expected [expr {$chain < 3 ? "fab_clk" : "core_clk"}]
+    if {[dict keys $roots] ne $expected} {
+      lappend mixed "$chain: [dict keys $roots]"
+    }
+  }
+  check {[llength $broken] == 0} "16 chains run from scan_in to scan_out ($broken)"
+  check {$on_chain == [llength $scan_flops]} "every scan flop is on a chain ($on_chain of [llength $scan_flops])"
+  check {[lrange $lengths 0 2] eq {384 384 384}} "chains 0 to 2 hold 384 fabric flops each ([lrange $lengths 0 2])"
+  set core_lengths [lrange $lengths 3 end]
+  set longest [tcl::mathfunc::max {*}$core_lengths]
+  set shortest [tcl::mathfunc::min {*}$core_lengths]
+  check {$longest - $shortest <= 0.1 * $longest} "core chains 3 to 15 within 10% of the longest ($shortest to $longest)"
+  check {[llength $mixed] == 0} "chains 0 to 2 on fab_clk and 3 to 15 on core_clk only ($mixed)"
+}
+
+if {$failures} {
+  puts "floorplan check: $failures failures"
+  exit 1
+}
+puts "floorplan check: pass"
