@@ -70,7 +70,8 @@
       "+test=resets",
       "+test=lite",
       "+test=retry",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -43,7 +43,8 @@ flow_status=$?
 record flow $flow_status
 if [ $flow_status -eq 0 ]; then
     step signoff-early signoff run $config -j $cores --early $placed --out build/signoff-early
-    step floorplan-scan make floorplan-check
+    # the same CORES as the flow, because the stage hashes hold the thread count and make would redo them
+    step floorplan-scan make floorplan-check CORES=$flow_cores
 else
     echo "the flow failed, so the early run and the floorplan check count as failed"
     record signoff-early 1
