@@ -15,7 +15,7 @@ module cmd_ingress
   output logic [2:0]          ing_opcode,
   output logic                ing_flush_all,
   output logic [15:0]         ing_tag,
-  output logic [LBA_W-1:0]    ing_lba,
+  output logic [STRIPE_W-1:0] ing_stripe,
   output logic [SECTORS-1:0]  ing_mask,
   output logic                ing_bad_opcode,
   output logic                ing_bad_range
@@ -65,9 +65,9 @@ module cmd_ingress
   assign ing_opcode = head_desc[2:0];
   assign ing_flush_all = head_desc[3];
   assign ing_tag = head_desc[19:4];
-  assign ing_lba = head_desc[59:20];
+  assign ing_stripe = head_desc[59:24];
   assign count = head_desc[64:60];
-  assign first = ing_lba[3:0];
+  assign first = head_desc[23:20];
   assign limit = {2'b00, first} + {1'b0, count};
 
   assign ing_bad_opcode = (ing_opcode == 3'd0) | (ing_opcode == 3'd7);

@@ -86,6 +86,7 @@ module completion_unit
   logic                check_valid;
   logic                check_walk;
   completion_t         check_item;
+  logic                check_free;
   logic                check_write;
   logic                check_copy;
   logic [ENTRY_W-1:0]  check_entry;
@@ -159,14 +160,17 @@ module completion_unit
     check_entry <= rec_data.entry;
     check_epoch <= rec_data.epoch;
     check_tag <= rec_data.host_tag;
+    check_free <= qry_free | (rel_valid & (rel_drive == read_item.drive) & (rel_slot == read_item.slot));
   end
 
   // slot and epoch check
-  assign qry_drive = check_item.drive;
-  assign qry_slot = check_item.slot;
+  // the slot is looked up one cycle early, beside the record read, and a release of the same slot
+  // at the edge between is folded in, so the check itself starts from registers
+  assign qry_drive = read_item.drive;
+  assign qry_slot = read_item.slot;
   assign epoch_match = (check_epoch == check_item.epoch);
-  assign act = check_valid & ~qry_free & (check_walk | epoch_match);
-  assign dropped = check_valid & ~check_walk & (qry_free | ~epoch_match);
+  assign act = check_valid & ~check_free & (check_walk | epoch_match);
+  assign dropped = check_valid & ~check_walk & (check_free | ~epoch_match);
 
   assign rel_valid = act;
   assign rel_drive = check_item.drive;

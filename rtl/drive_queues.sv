@@ -9,7 +9,9 @@ module drive_queues
   input  logic                           cmd_room,
 
   input  logic                           rda_valid,
-  input  logic [DRIVE_W-1:0]             rda_drive,
+  input  logic [DRIVE_W-1:0]             rda_drive_a,
+  input  logic [DRIVE_W-1:0]             rda_drive_b,
+  input  logic                           rda_second,
   input  slot_record_t                   rda_record,
   output logic [SLOT_W-1:0]              rda_slot,
 
@@ -51,19 +53,6 @@ module drive_queues
   logic [NUM_DRIVES-1:0] blocked;
   logic [NUM_DRIVES-1:0] slot_room;
 
-  logic                alloc_valid;
-  logic [DRIVE_W-1:0]  alloc_drive;
-  logic [SLOT_W-1:0]   alloc_slot;
-  slot_record_t        alloc_record;
-
-  logic                write_pending;
-  logic [1:0]          write_macro;
-  logic [7:0]          write_row;
-  slot_record_t        write_record;
-  logic [1:0]          read_macro;
-  logic                read_access;
-  logic [63:0]         read_data [MACROS];
-
   function automatic logic [SLOT_W-1:0] lowest_free(input logic [SLOTS-1:0] map);
     logic [SLOT_W-1:0] slot;
     slot = '0;
@@ -76,29 +65,62 @@ module drive_queues
   endfunction
 
   // room and slot choice
+  // A read offers both drives of its pair, and the copy choice arrives late in the cycle, so both
+  // slots are looked up from registers and the choice only selects between finished values.
+  logic [SLOT_W-1:0]   slot_a;
+  logic [SLOT_W-1:0]   slot_b;
+  logic                alloc_valid;
+  logic [DRIVE_W-1:0]  alloc_drive;
+  logic [SLOT_W-1:0]   alloc_slot;
+  slot_record_t        alloc_record;
+
   always_comb begin
-    rda_slot = '0;
+    slot_a = '0;
+    slot_b = '0;
     dsa_slot = '0;
     dsa_ready = 1'b0;
-    qry_free = 1'b1;
     for (int drive = 0; drive < NUM_DRIVES; drive++) begin
-      if (rda_drive == DRIVE_W'(drive)) begin
-        rda_slot = next_slot[drive];
+      if (rda_drive_a == DRIVE_W'(drive)) begin
+        slot_a = next_slot[drive];
+      end
+      if (rda_drive_b == DRIVE_W'(drive)) begin
+        slot_b = next_slot[drive];
       end
       if (dsa_drive == DRIVE_W'(drive)) begin
         dsa_slot = next_slot[drive];
         dsa_ready = w_phase & ~rda_valid & slot_room[drive];
       end
-      if (qry_drive == DRIVE_W'(drive)) begin
-        qry_free = free_map[drive][qry_slot];
-      end
     end
   end
 
+  assign rda_slot = rda_second ? slot_b : slot_a;
+
   assign alloc_valid = rda_valid | (dsa_valid & dsa_ready);
-  assign alloc_drive = rda_valid ? rda_drive : dsa_drive;
+  assign alloc_drive = rda_valid ? (rda_second ? rda_drive_b : rda_drive_a) : dsa_drive;
   assign alloc_slot = rda_valid ? rda_slot : dsa_slot;
   assign alloc_record = rda_valid ? rda_record : dsa_record;
+
+  // allocation register
+  // An allocation taken at a W edge is applied to the slot state at the next edge, together with
+  // its record write. No slot is allocated at that edge, and room seen in between counts it.
+  logic                pending;
+  logic [DRIVE_W-1:0]  pending_drive;
+  logic [SLOT_W-1:0]   pending_slot;
+  slot_record_t        pending_record;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= alloc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_drive <= alloc_drive;
+    pending_slot <= alloc_slot;
+    pending_record <= alloc_record;
+  end
 
   // per-drive slot state
   for (genvar drive = 0; drive < NUM_DRIVES; drive++) begin : g_drive
@@ -106,18 +128,18 @@ module drive_queues
     logic              release_slot;
     logic [SLOTS-1:0]  released;
     logic [SLOTS-1:0]  allocated;
+    logic [SLOTS-1:0]  next_map;
 
-    assign allocate = alloc_valid & (alloc_drive == DRIVE_W'(drive));
+    assign allocate = pending & (pending_drive == DRIVE_W'(drive));
     assign release_slot = rel_valid & (rel_drive == DRIVE_W'(drive));
     assign released = release_slot ? (SLOTS'(1) << rel_slot) : '0;
-    assign allocated = allocate ? (SLOTS'(1) << alloc_slot) : '0;
-    assign slot_room[drive] = ~depth[drive][5] & ~blocked[drive];
+    assign allocated = allocate ? (SLOTS'(1) << pending_slot) : '0;
+    assign next_map = (free_map[drive] | released) & ~allocated;
+    assign slot_room[drive] = ~depth[drive][5] & ~(allocate & (depth[drive] == 6'(SLOTS - 1))) & ~blocked[drive];
     assign drv_room[drive] = slot_room[drive] & cmd_room;
     assign drv_depth[drive] = depth[drive];
     assign drv_blocked[drive] = blocked[drive];
 
-    // The slot register is refreshed from the map without this edge's allocation, which is
-    // safe because allocations come only at W edges, two cycles apart.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         free_map[drive] <= '1;
@@ -125,8 +147,8 @@ module drive_queues
         next_slot[drive] <= '0;
         blocked[drive] <= 1'b0;
       end else begin
-        free_map[drive] <= (free_map[drive] | released) & ~allocated;
-        next_slot[drive] <= lowest_free(free_map[drive] | released);
+        free_map[drive] <= next_map;
+        next_slot[drive] <= lowest_free(next_map);
         if (allocate && !release_slot) begin
           depth[drive] <= depth[drive] + 6'd1;
         end else if (release_slot && !allocate) begin
@@ -141,24 +163,26 @@ module drive_queues
     end
   end
 
-  // record write
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pending <= 1'b0;
-    end else begin
-      write_pending <= alloc_valid;
+  // slot query for completions, with the pending allocation counted as taken
+  always_comb begin
+    qry_free = 1'b1;
+    for (int drive = 0; drive < NUM_DRIVES; drive++) begin
+      if (qry_drive == DRIVE_W'(drive)) begin
+        qry_free = free_map[drive][qry_slot];
+      end
+    end
+    if (pending & (pending_drive == qry_drive) & (pending_slot == qry_slot)) begin
+      qry_free = 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    write_macro <= alloc_drive[4:3];
-    write_row <= {alloc_drive[2:0], alloc_slot};
-    write_record <= alloc_record;
-  end
+  // record read, after any record write
+  logic [1:0]          read_macro;
+  logic                read_access;
+  logic [63:0]         read_data [MACROS];
 
-  // record read
-  assign rec_ready = ~write_pending;
-  assign read_access = rec_valid & ~write_pending;
+  assign rec_ready = ~pending;
+  assign read_access = rec_valid & ~pending;
 
   always_ff @(posedge clk) begin
     read_macro <= rec_drive[4:3];
@@ -166,14 +190,14 @@ module drive_queues
 
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
     logic enable;
-    assign enable = write_pending ? (write_macro == 2'(macro)) : (read_access & (rec_drive[4:3] == 2'(macro)));
+    assign enable = pending ? (pending_drive[4:3] == 2'(macro)) : (read_access & (rec_drive[4:3] == 2'(macro)));
 
     sram_256x64 u_queue (
       .clock(clk),
       .enable(enable),
-      .write(write_pending),
-      .address(write_pending ? write_row : {rec_drive[2:0], rec_slot}),
-      .write_data(write_record),
+      .write(pending),
+      .address(pending ? {pending_drive[2:0], pending_slot} : {rec_drive[2:0], rec_slot}),
+      .write_data(pending_record),
       .read_data(read_data[macro])
     );
   end

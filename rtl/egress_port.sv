@@ -101,7 +101,9 @@ module egress_port
   logic                data_go;
   logic                data_pop;
   logic                data_push;
-  logic [1:0]          data_slot;
+  logic                data_write;
+  logic                data_read;
+  logic [DATA_DEPTH-1:0] data_held;
 
   drive_command_t      command_head;
   drive_command_t      command_new;
@@ -110,7 +112,8 @@ module egress_port
   logic                command_blocked;
   logic                command_go;
   logic                command_push;
-  logic [2:0]          command_slot;
+  logic [1:0]          command_write;
+  logic [1:0]          command_read;
 
   function automatic logic key_match(input logic [DRIVE_W-1:0] drive, input logic [SLOT_W-1:0] slot, input logic [DRIVE_W+SLOT_W-1:0] key, input logic drive_only);
     return (drive == key[DRIVE_W+SLOT_W-1:SLOT_W]) & (drive_only | (slot == key[SLOT_W-1:0]));
@@ -122,15 +125,15 @@ module egress_port
   // beat assembly
   assign load = ~out_valid | egr_ready;
   assign data_from_queue = (data_count != 2'd0);
-  assign queued_payload = data_queue[0];
-  assign data_candidate = data_from_queue ? {queued_payload.data, data_key[0], queued_payload.first, queued_payload.last} : incoming;
+  assign queued_payload = data_queue[data_read];
+  assign data_candidate = data_from_queue ? {queued_payload.data, data_key[data_read], queued_payload.first, queued_payload.last} : incoming;
   assign data_go = load & (data_from_queue | egd_valid);
 
   // An ABORT or RESET_ACK waits while a data beat for its slot or drive is still held here or
   // arriving, because the drive must see that beat before the command.
-  assign command_head = command_queue[0];
+  assign command_head = command_queue[command_read];
   assign whole_drive = (command_head.opcode == DCMD_RESET_ACK);
-  assign command_blocked = command_head.opcode[1] & (((data_count != 2'd0) & key_match(command_head.drive, command_head.slot, data_key[0], whole_drive)) | ((data_count == 2'd2) & key_match(command_head.drive, command_head.slot, data_key[1], whole_drive)) | (egd_valid & key_match(command_head.drive, command_head.slot, {egd_drive, egd_slot}, whole_drive)));
+  assign command_blocked = command_head.opcode[1] & ((data_held[0] & key_match(command_head.drive, command_head.slot, data_key[0], whole_drive)) | (data_held[1] & key_match(command_head.drive, command_head.slot, data_key[1], whole_drive)) | (egd_valid & key_match(command_head.drive, command_head.slot, {egd_drive, egd_slot}, whole_drive)));
   assign command_go = load & (command_count != 3'd0) & ~command_blocked;
 
   always_ff @(posedge clk) begin
@@ -181,40 +184,64 @@ module egress_port
   assign egr_cmd_epoch = out_command.epoch;
 
   // data skid
+  // Both queues are written at their own pointer and read at another, so egr_ready moves only
+  // the read pointers and never the stored entries.
   assign data_pop = data_go & data_from_queue;
   assign data_push = egd_valid & ~(data_go & ~data_from_queue);
-  assign data_slot = data_count - {1'b0, data_pop};
+
+  always_comb begin
+    for (int index = 0; index < DATA_DEPTH; index++) begin
+      data_held[index] = (data_count == 2'd2) | ((data_count == 2'd1) & (data_read == 1'(index)));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_count <= '0;
+      data_write <= 1'b0;
+      data_read <= 1'b0;
     end else begin
       data_count <= data_count + {1'b0, data_push} - {1'b0, data_pop};
+      data_write <= data_write ^ data_push;
+      data_read <= data_read ^ data_pop;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < DATA_DEPTH; index++) begin
-      if (data_push && data_slot == 2'(index)) begin
+      if (data_push && data_write == 1'(index)) begin
         data_queue[index] <= {egd_data, egd_first, egd_last};
         data_key[index] <= {egd_drive, egd_slot};
-      end else if (data_pop && index + 1 < DATA_DEPTH) begin
-        data_queue[index] <= data_queue[index+1];
-        data_key[index] <= data_key[index+1];
       end
     end
   end
 
   // command queue
-  assign dcm_ready = ~rdc_valid & (command_count != 3'(COMMAND_DEPTH));
-  assign ack_ready = ~rdc_valid & ~dcm_valid & (command_count != 3'(COMMAND_DEPTH));
-  assign command_push = rdc_valid | (dcm_valid & dcm_ready) | (ack_valid & ack_ready);
-  assign command_slot = command_count - {2'b0, command_go};
-  assign cmd_room = (command_count <= 3'(COMMAND_DEPTH - 2));
+  // A read command is registered at its W edge and queued at the next edge, where it goes first.
+  // Room counts it while it waits, and two free places cover it and one more command.
+  logic                read_pending;
+  drive_command_t      read_command;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= rdc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_command <= {rdc_drive, DCMD_READ, rdc_line, rdc_mask, rdc_slot, 2'b00};
+  end
+
+  assign dcm_ready = ~read_pending & (command_count != 3'(COMMAND_DEPTH));
+  assign ack_ready = ~read_pending & ~dcm_valid & (command_count != 3'(COMMAND_DEPTH));
+  assign command_push = read_pending | (dcm_valid & dcm_ready) | (ack_valid & ack_ready);
+  assign cmd_room = (command_count + {2'b0, read_pending}) <= 3'(COMMAND_DEPTH - 2);
 
   always_comb begin
-    if (rdc_valid) begin
-      command_new = {rdc_drive, DCMD_READ, rdc_line, rdc_mask, rdc_slot, 2'b00};
+    if (read_pending) begin
+      command_new = read_command;
     end else if (dcm_valid) begin
       command_new = {dcm_drive, dcm_opcode, dcm_line, dcm_mask, dcm_slot, dcm_epoch};
     end else begin
@@ -225,17 +252,19 @@ module egress_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_count <= '0;
+      command_write <= '0;
+      command_read <= '0;
     end else begin
       command_count <= command_count + {2'b0, command_push} - {2'b0, command_go};
+      command_write <= command_write + {1'b0, command_push};
+      command_read <= command_read + {1'b0, command_go};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < COMMAND_DEPTH; index++) begin
-      if (command_push && command_slot == 3'(index)) begin
+      if (command_push && command_write == 2'(index)) begin
         command_queue[index] <= command_new;
-      end else if (command_go && index + 1 < COMMAND_DEPTH) begin
-        command_queue[index] <= command_queue[index+1];
       end
     end
   end

@@ -292,28 +292,65 @@ module lite_regs
   end
 
   // event counters
+  // Events are registered first, so the pulses from the units reach no counter's carry logic.
+  // Each count is two 16-bit halves, and a flag kept beside the low half says that it is all
+  // ones, so the high half takes its carry from a register.
   logic [COUNTERS-1:0]             events;
+  logic [COUNTERS-1:0]             events_q;
   logic [COUNTERS-1:0][31:0]       event_count;
-  logic                            command_sent_q;
-  logic [DRIVE_W-1:0]              command_drive_q;
-  logic [NUM_DRIVES-1:0][31:0]     drive_commands;
+  logic [COUNTERS-1:0]             low_full;
 
   assign events = {ev_replay, ev_drive_reset, ev_dropped, ev_read_error, ev_destage, ev_error, ev_stall, ev_admit, ev_command};
 
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
-      event_count <= '0;
+      events_q <= '0;
     end else begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        if (events[i]) begin
-          event_count[i] <= event_count[i] + 32'd1;
+      events_q <= events;
+    end
+  end
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    always_ff @(posedge core_clk) begin
+      if (!rst_n_q) begin
+        event_count[i] <= '0;
+        low_full[i] <= 1'b0;
+      end else begin
+        if (events_q[i]) begin
+          event_count[i][15:0] <= event_count[i][15:0] + 16'd1;
+          low_full[i] <= (event_count[i][15:0] == 16'hfffe);
+        end
+        if (events_q[i] & low_full[i]) begin
+          event_count[i][31:16] <= event_count[i][31:16] + 16'd1;
         end
       end
     end
   end
 
-  // the egress handshake is registered before it is decoded, to keep the port input off
-  // the enables of every drive counter.
+  // drive command counters, one incrementer for all drives
+  // The count of the sent command's drive is read at the first edge and written back, one or two
+  // higher, at the second. Two higher is for a command whose drive the one ahead of it is still
+  // writing, because the read at the first edge then missed that write. The carries out of the
+  // low half for both steps are found at the first edge too.
+  logic                            command_sent_q;
+  logic [DRIVE_W-1:0]              command_drive_q;
+  logic [31:0]                     command_count_q;
+  logic                            command_twice_q;
+  logic                            carry_one_q;
+  logic                            carry_two_q;
+  logic                            command_carry;
+  logic [NUM_DRIVES-1:0][31:0]     drive_commands;
+  logic [31:0]                     drive_count;
+
+  always_comb begin
+    drive_count = '0;
+    for (int d = 0; d < NUM_DRIVES; d++) begin
+      if (command_drive == DRIVE_W'(d)) begin
+        drive_count = drive_commands[d];
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
       command_sent_q <= 1'b0;
@@ -324,16 +361,21 @@ module lite_regs
 
   always_ff @(posedge core_clk) begin
     command_drive_q <= command_drive;
+    command_count_q <= drive_count;
+    command_twice_q <= command_sent_q & (command_drive_q == command_drive);
+    carry_one_q <= (drive_count[15:0] == 16'hffff);
+    carry_two_q <= (drive_count[15:1] == 15'h7fff);
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!rst_n_q) begin
-      drive_commands <= '0;
-    end else begin
-      for (int d = 0; d < NUM_DRIVES; d++) begin
-        if (command_sent_q & (command_drive_q == DRIVE_W'(d))) begin
-          drive_commands[d] <= drive_commands[d] + 32'd1;
-        end
+  assign command_carry = command_twice_q ? carry_two_q : carry_one_q;
+
+  for (genvar d = 0; d < NUM_DRIVES; d++) begin : g_drive_count
+    always_ff @(posedge core_clk) begin
+      if (!rst_n_q) begin
+        drive_commands[d] <= '0;
+      end else if (command_sent_q & (command_drive_q == DRIVE_W'(d))) begin
+        drive_commands[d][15:0] <= command_count_q[15:0] + {14'd0, command_twice_q, ~command_twice_q};
+        drive_commands[d][31:16] <= command_count_q[31:16] + {15'd0, command_carry};
       end
     end
   end

@@ -12,7 +12,7 @@ module lookup_pipeline
   input  logic [2:0]             ing_opcode,
   input  logic                   ing_flush_all,
   input  logic [15:0]            ing_tag,
-  input  logic [LBA_W-1:0]       ing_lba,
+  input  logic [STRIPE_W-1:0]    ing_stripe,
   input  logic [SECTORS-1:0]     ing_mask,
   input  logic                   ing_bad_opcode,
   input  logic                   ing_bad_range,
@@ -64,11 +64,8 @@ module lookup_pipeline
   output logic                   dsr_sweep,
 
   output logic                   rdq_valid,
-  output logic [DRIVE_W-1:0]     rdq_primary,
-  output logic [DRIVE_W-1:0]     rdq_secondary,
   output logic                   rdq_room_a,
   output logic                   rdq_room_b,
-  output logic [LBA_W-1:0]       rdq_lba,
   output logic [ROW_W-1:0]       rdq_line_a,
   output logic [ROW_W-1:0]       rdq_line_b,
   output logic [SECTORS-1:0]     rdq_mask,
@@ -127,7 +124,6 @@ module lookup_pipeline
   logic                  a_flush_all;
   logic [15:0]           a_host_tag;
   logic [TAG_W-1:0]      a_line_tag;
-  logic [3:0]            a_sector;
   logic [SECTORS-1:0]    a_mask;
   logic                  a_bad_opcode;
   logic                  a_bad_range;
@@ -163,9 +159,6 @@ module lookup_pipeline
   logic                  d_need_drive;
   logic [SECTORS-1:0]    d_drive_mask;
   logic [3:0]            d_sector;
-  logic [LBA_W-1:0]      d_lba;
-  logic [DRIVE_W-1:0]    d_primary;
-  logic [DRIVE_W-1:0]    d_secondary;
   logic                  d_room_a;
   logic                  d_room_b;
   logic                  d_destage;
@@ -218,7 +211,7 @@ module lookup_pipeline
       grant_set = wlk_set;
     end else begin
       grant_kind = KIND_HOST;
-      grant_set = ing_lba[13:4];
+      grant_set = ing_stripe[SET_W-1:0];
     end
   end
 
@@ -251,8 +244,7 @@ module lookup_pipeline
       a_opcode <= ing_opcode;
       a_flush_all <= ing_flush_all;
       a_host_tag <= ing_tag;
-      a_line_tag <= ing_lba[39:14];
-      a_sector <= ing_lba[3:0];
+      a_line_tag <= ing_stripe[STRIPE_W-1:SET_W];
       a_mask <= ing_mask;
       a_bad_opcode <= ing_bad_opcode;
       a_bad_range <= ing_bad_range;
@@ -706,9 +698,6 @@ module lookup_pipeline
       d_need_drive <= need_drive;
       d_drive_mask <= need;
       d_sector <= first_sector;
-      d_lba <= {a_line_tag, a_set, a_sector};
-      d_primary <= map_primary_drive;
-      d_secondary <= map_secondary_drive;
       d_room_a <= room_a;
       d_room_b <= room_b;
       d_destage <= destage;
@@ -731,11 +720,8 @@ module lookup_pipeline
   end
 
   assign rdq_valid = d_valid & d_need_drive;
-  assign rdq_primary = d_primary;
-  assign rdq_secondary = d_secondary;
   assign rdq_room_a = d_room_a;
   assign rdq_room_b = d_room_b;
-  assign rdq_lba = d_lba;
   assign rdq_line_a = map_primary_row;
   assign rdq_line_b = map_secondary_row;
   assign rdq_mask = d_drive_mask;

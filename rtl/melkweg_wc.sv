@@ -247,7 +247,7 @@ module melkweg_wc
   logic [2:0]          ing_opcode;
   logic                ing_flush_all;
   logic [15:0]         ing_tag;
-  logic [LBA_W-1:0]    ing_lba;
+  logic [STRIPE_W-1:0] ing_stripe;
   logic [SECTORS-1:0]  ing_mask;
   logic                ing_bad_opcode;
   logic                ing_bad_range;
@@ -269,7 +269,7 @@ module melkweg_wc
     .ing_opcode(ing_opcode),
     .ing_flush_all(ing_flush_all),
     .ing_tag(ing_tag),
-    .ing_lba(ing_lba),
+    .ing_stripe(ing_stripe),
     .ing_mask(ing_mask),
     .ing_bad_opcode(ing_bad_opcode),
     .ing_bad_range(ing_bad_range)
@@ -279,7 +279,7 @@ module melkweg_wc
     .NUM_DRIVES(NUM_DRIVES)
   ) u_host_mapper (
     .clk(core_clk),
-    .stripe(ing_lba[LBA_W-1:4]),
+    .stripe(ing_stripe),
     .member_count(cfg_member_count),
     .member_table(cfg_members),
     .primary_drive(map_primary_drive),
@@ -325,11 +325,8 @@ module melkweg_wc
   logic [WAY_W-1:0]    dsr_way;
   logic                dsr_sweep;
   logic                rdq_valid;
-  logic [DRIVE_W-1:0]  rdq_primary;
-  logic [DRIVE_W-1:0]  rdq_secondary;
   logic                rdq_room_a;
   logic                rdq_room_b;
-  logic [LBA_W-1:0]    rdq_lba;
   logic [ROW_W-1:0]    rdq_line_a;
   logic [ROW_W-1:0]    rdq_line_b;
   logic [SECTORS-1:0]  rdq_mask;
@@ -353,7 +350,7 @@ module melkweg_wc
     .ing_opcode(ing_opcode),
     .ing_flush_all(ing_flush_all),
     .ing_tag(ing_tag),
-    .ing_lba(ing_lba),
+    .ing_stripe(ing_stripe),
     .ing_mask(ing_mask),
     .ing_bad_opcode(ing_bad_opcode),
     .ing_bad_range(ing_bad_range),
@@ -397,11 +394,8 @@ module melkweg_wc
     .dsr_way(dsr_way),
     .dsr_sweep(dsr_sweep),
     .rdq_valid(rdq_valid),
-    .rdq_primary(rdq_primary),
-    .rdq_secondary(rdq_secondary),
     .rdq_room_a(rdq_room_a),
     .rdq_room_b(rdq_room_b),
-    .rdq_lba(rdq_lba),
     .rdq_line_a(rdq_line_a),
     .rdq_line_b(rdq_line_b),
     .rdq_mask(rdq_mask),
@@ -576,7 +570,9 @@ module melkweg_wc
   // drive queues and read balancing
   logic                cmd_room;
   logic                rda_valid;
-  logic [DRIVE_W-1:0]  rda_drive;
+  logic [DRIVE_W-1:0]  rda_drive_a;
+  logic [DRIVE_W-1:0]  rda_drive_b;
+  logic                rda_second;
   slot_record_t        rda_record;
   logic [SLOT_W-1:0]   rda_slot;
   logic                rdc_valid;
@@ -608,7 +604,9 @@ module melkweg_wc
     .w_phase(w_phase),
     .cmd_room(cmd_room),
     .rda_valid(rda_valid),
-    .rda_drive(rda_drive),
+    .rda_drive_a(rda_drive_a),
+    .rda_drive_b(rda_drive_b),
+    .rda_second(rda_second),
     .rda_record(rda_record),
     .rda_slot(rda_slot),
     .dsa_valid(dsa_valid),
@@ -641,20 +639,23 @@ module melkweg_wc
   ) u_read_balancer (
     .clk(core_clk),
     .rst_n(rst_n),
+    .map_primary_drive(map_primary_drive),
+    .map_secondary_drive(map_secondary_drive),
     .rdq_valid(rdq_valid),
-    .rdq_primary(rdq_primary),
-    .rdq_secondary(rdq_secondary),
     .rdq_room_a(rdq_room_a),
     .rdq_room_b(rdq_room_b),
     .rdq_line_a(rdq_line_a),
     .rdq_line_b(rdq_line_b),
     .rdq_mask(rdq_mask),
+    .rdq_sector(rdq_sector),
     .rdq_tag(rdq_tag),
     .rdq_drive(rdq_drive),
     .rdq_slot(rdq_slot),
     .drv_depth(drv_depth),
     .rda_valid(rda_valid),
-    .rda_drive(rda_drive),
+    .rda_drive_a(rda_drive_a),
+    .rda_drive_b(rda_drive_b),
+    .rda_second(rda_second),
     .rda_record(rda_record),
     .rda_slot(rda_slot),
     .rdc_valid(rdc_valid),

@@ -6,14 +6,16 @@ module read_balancer
   input  logic                           clk,
   input  logic                           rst_n,
 
+  input  logic [DRIVE_W-1:0]             map_primary_drive,
+  input  logic [DRIVE_W-1:0]             map_secondary_drive,
+
   input  logic                           rdq_valid,
-  input  logic [DRIVE_W-1:0]             rdq_primary,
-  input  logic [DRIVE_W-1:0]             rdq_secondary,
   input  logic                           rdq_room_a,
   input  logic                           rdq_room_b,
   input  logic [ROW_W-1:0]               rdq_line_a,
   input  logic [ROW_W-1:0]               rdq_line_b,
   input  logic [SECTORS-1:0]             rdq_mask,
+  input  logic [3:0]                     rdq_sector,
   input  logic [15:0]                    rdq_tag,
   output logic [DRIVE_W-1:0]             rdq_drive,
   output logic [SLOT_W-1:0]              rdq_slot,
@@ -21,7 +23,9 @@ module read_balancer
   input  logic [NUM_DRIVES-1:0][5:0]     drv_depth,
 
   output logic                           rda_valid,
-  output logic [DRIVE_W-1:0]             rda_drive,
+  output logic [DRIVE_W-1:0]             rda_drive_a,
+  output logic [DRIVE_W-1:0]             rda_drive_b,
+  output logic                           rda_second,
   output slot_record_t                   rda_record,
   input  logic [SLOT_W-1:0]              rda_slot,
 
@@ -38,62 +42,124 @@ module read_balancer
 );
 
   logic [LBA_W-1:0]    last_lba [NUM_DRIVES];
+  logic                update;
+  logic [DRIVE_W-1:0]  update_drive;
+  logic [LBA_W-1:0]    update_lba;
+
+  // D cycle: last positions of the pair
+  // They are final here, because positions are taken only at W edges and the previous slot's W
+  // edge has passed. That slot's own position is still in the update register, so it is taken
+  // from there. The rows arrive only in the W cycle, so the distance rule is reduced to comparing
+  // twice the command's position with the sum of the two last positions: copy B is nearer exactly
+  // when that doubled position lies beyond the sum on B's side.
   logic [LBA_W-1:0]    last_a;
   logic [LBA_W-1:0]    last_b;
-  logic [5:0]          depth_a;
-  logic [5:0]          depth_b;
-  logic [LBA_W-1:0]    lba_a;
-  logic [LBA_W-1:0]    lba_b;
-  logic [LBA_W-1:0]    distance_a;
-  logic [LBA_W-1:0]    distance_b;
-  logic                choose_b;
-  logic [LBA_W-1:0]    chosen_lba;
-  logic [3:0]          first_sector;
-
-  function automatic logic [LBA_W-1:0] distance(input logic [LBA_W-1:0] left, input logic [LBA_W-1:0] right);
-    return (left >= right) ? (left - right) : (right - left);
-  endfunction
 
   always_comb begin
     last_a = '0;
     last_b = '0;
+    for (int drive = 0; drive < NUM_DRIVES; drive++) begin
+      if (map_primary_drive == DRIVE_W'(drive)) begin
+        last_a = last_lba[drive];
+      end
+      if (map_secondary_drive == DRIVE_W'(drive)) begin
+        last_b = last_lba[drive];
+      end
+    end
+    if (update & (update_drive == map_primary_drive)) begin
+      last_a = update_lba;
+    end
+    if (update & (update_drive == map_secondary_drive)) begin
+      last_b = update_lba;
+    end
+  end
+
+  // registered at every edge, so the W cycle holds the values of its own D cycle
+  logic [DRIVE_W-1:0]  primary_q;
+  logic [DRIVE_W-1:0]  secondary_q;
+  logic [LBA_W-1:0]    last_a_q;
+  logic [LBA_W-1:0]    last_b_q;
+
+  always_ff @(posedge clk) begin
+    primary_q <= map_primary_drive;
+    secondary_q <= map_secondary_drive;
+    last_a_q <= last_a;
+    last_b_q <= last_b;
+  end
+
+  // W cycle: copy choice
+  // The wrap flags order the positions for a secondary row one above the primary row, where the
+  // secondary position counts 16 sectors less against the primary's row.
+  // The doubled position is compared with the sum of the last positions in one carry chain: a
+  // carry-save stage forms position - first - second - 1, whose sign gives "above", and whose two
+  // vectors are bitwise complements exactly when the position equals the sum.
+  // With the wrap, twice the primary position plus 16 is formed without an adder, because the
+  // carry out of the sector field moves the row from the primary's to the secondary's.
+  function automatic logic [1:0] order(input logic [LBA_W+1:0] position, input logic [LBA_W-1:0] first, input logic [LBA_W-1:0] second);
+    logic [LBA_W+2:0] minuend;
+    logic [LBA_W+2:0] left;
+    logic [LBA_W+2:0] right;
+    logic [LBA_W+2:0] save_sum;
+    logic [LBA_W+2:0] save_carry;
+    logic [LBA_W+2:0] remainder;
+    logic             equal;
+    minuend = {1'b0, position};
+    left = ~{3'b000, first};
+    right = ~{3'b000, second};
+    save_sum = minuend ^ left ^ right;
+    save_carry = {(minuend[LBA_W+1:0] & left[LBA_W+1:0]) | (minuend[LBA_W+1:0] & right[LBA_W+1:0]) | (left[LBA_W+1:0] & right[LBA_W+1:0]), 1'b1};
+    remainder = save_sum + save_carry;
+    equal = &(save_sum ^ save_carry);
+    return {~remainder[LBA_W+2], remainder[LBA_W+2] & ~equal};
+  endfunction
+
+  logic [5:0]          depth_a;
+  logic [5:0]          depth_b;
+  logic [LBA_W+1:0]    twice;
+  logic [LBA_W+1:0]    twice_wrap;
+  logic                wrap;
+  logic                a_first;
+  logic                b_first;
+  logic                a_first_wrap;
+  logic                b_first_wrap;
+  logic                above;
+  logic                below;
+  logic                above_wrap;
+  logic                below_wrap;
+  logic                nearer_b;
+  logic                choose_b;
+
+  always_comb begin
     depth_a = '0;
     depth_b = '0;
     for (int drive = 0; drive < NUM_DRIVES; drive++) begin
-      if (rdq_primary == DRIVE_W'(drive)) begin
-        last_a = last_lba[drive];
+      if (primary_q == DRIVE_W'(drive)) begin
         depth_a = drv_depth[drive];
       end
-      if (rdq_secondary == DRIVE_W'(drive)) begin
-        last_b = last_lba[drive];
+      if (secondary_q == DRIVE_W'(drive)) begin
         depth_b = drv_depth[drive];
       end
     end
   end
 
-  always_comb begin
-    first_sector = '0;
-    for (int sector = SECTORS - 1; sector >= 0; sector--) begin
-      if (rdq_mask[sector]) begin
-        first_sector = 4'(sector);
-      end
-    end
-  end
+  assign twice = {1'b0, rdq_line_a, rdq_sector, 1'b0};
+  assign twice_wrap = {1'b0, rdq_sector[3] ? rdq_line_b : rdq_line_a, ~rdq_sector[3], rdq_sector[2:0], 1'b0};
+  assign wrap = rdq_line_a[0] ^ rdq_line_b[0];
+  assign {a_first, b_first} = order({2'b00, last_b_q}, last_a_q, '0);
+  assign {a_first_wrap, b_first_wrap} = order({2'b00, last_b_q}, last_a_q, LBA_W'(SECTORS));
+  assign {above, below} = order(twice, last_a_q, last_b_q);
+  assign {above_wrap, below_wrap} = order(twice_wrap, last_a_q, last_b_q);
+  assign nearer_b = wrap ? ((a_first_wrap & above_wrap) | (b_first_wrap & below_wrap)) : ((a_first & above) | (b_first & below));
+  assign choose_b = rdq_room_b & (~rdq_room_a | (depth_b < depth_a) | ((depth_b == depth_a) & nearer_b));
 
-  // copy choice
-  assign lba_a = {rdq_line_a, first_sector};
-  assign lba_b = {rdq_line_b, first_sector};
-  assign distance_a = distance(lba_a, last_a);
-  assign distance_b = distance(lba_b, last_b);
-  assign choose_b = rdq_room_b & (~rdq_room_a | (depth_b < depth_a) | ((depth_b == depth_a) & (distance_b < distance_a)));
-
-  assign rdq_drive = choose_b ? rdq_secondary : rdq_primary;
+  assign rdq_drive = choose_b ? secondary_q : primary_q;
   assign rdq_slot = rda_slot;
-  assign chosen_lba = choose_b ? lba_b : lba_a;
 
   // slot allocation and drive command
   assign rda_valid = rdq_valid;
-  assign rda_drive = rdq_drive;
+  assign rda_drive_a = primary_q;
+  assign rda_drive_b = secondary_q;
+  assign rda_second = choose_b;
 
   always_comb begin
     rda_record = '0;
@@ -106,22 +172,42 @@ module read_balancer
   assign rdc_line = choose_b ? rdq_line_b : rdq_line_a;
   assign rdc_mask = rdq_mask;
 
-  // last LBA per drive
+  // last position per drive
+  // The position taken at a W edge is written to its drive at the next edge, so the copy choice
+  // reaches only the update register.
+  logic [LBA_W-1:0]    position_a;
+  logic [LBA_W-1:0]    position_b;
+
+  assign position_a = {rdq_line_a, rdq_sector};
+  assign position_b = {rdq_line_b, rdq_sector};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update <= 1'b0;
+    end else begin
+      update <= rdq_valid | (dsa_valid & dsa_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rdq_valid) begin
+      update_drive <= rdq_drive;
+      update_lba <= choose_b ? position_b : position_a;
+    end else begin
+      update_drive <= dsa_drive;
+      update_lba <= dsa_lba;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int drive = 0; drive < NUM_DRIVES; drive++) begin
         last_lba[drive] <= '0;
       end
-    end else if (rdq_valid) begin
+    end else if (update) begin
       for (int drive = 0; drive < NUM_DRIVES; drive++) begin
-        if (rdq_drive == DRIVE_W'(drive)) begin
-          last_lba[drive] <= chosen_lba;
-        end
-      end
-    end else if (dsa_valid && dsa_ready) begin
-      for (int drive = 0; drive < NUM_DRIVES; drive++) begin
-        if (dsa_drive == DRIVE_W'(drive)) begin
-          last_lba[drive] <= dsa_lba;
+        if (update_drive == DRIVE_W'(drive)) begin
+          last_lba[drive] <= update_lba;
         end
       end
     end
