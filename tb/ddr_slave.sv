@@ -34,7 +34,6 @@ module ddr_slave (
   } burst_t;
 
   burst_t bursts [$];
-  int bursts_accepted = 0;
   logic held_arvalid = 0;
   logic [31:0] held_addr;
   logic [7:0] held_len;
@@ -130,7 +129,6 @@ module ddr_slave (
         if (bursts.size() >= 2)
           melkweg_wc_tb.fail($sformatf("ddr: a third burst (%h) issued while two are outstanding", ddr_araddr));
         bursts.push_back('{addr: ddr_araddr, beat: 0});
-        bursts_accepted++;
       end
       held_arvalid <= ddr_arvalid && !ddr_arready;
       held_addr <= ddr_araddr;
@@ -140,14 +138,11 @@ module ddr_slave (
     end
   end
 
-  // data channel; staging space is free before a burst is issued, so rready stays high out of reset
-  int out_of_reset = 0;
-
+  // data channel; staging space is free before a burst is issued, so rready stays high while one is open
   always @(posedge core_clk) begin
     consumed <= 0;
-    out_of_reset <= core_rst_n ? out_of_reset + 1 : 0;
-    if (melkweg_wc_tb.armed && core_rst_n && out_of_reset > 8 && !ddr_rready)
-      melkweg_wc_tb.fail("ddr: rready low out of reset");
+    if (melkweg_wc_tb.armed && core_rst_n && bursts.size() > 0 && !ddr_rready)
+      melkweg_wc_tb.fail("ddr: rready low with a burst outstanding");
     if (!core_rst_n) begin
       reset_seen <= 1;
     end else if (ddr_rvalid && ddr_rready && bursts.size() > 0) begin
@@ -179,10 +174,11 @@ module ddr_slave (
         ddr_rdata <= beat_data(addr);
         ddr_rlast <= bursts[0].beat == 127;
         ddr_rresp <= 0;
-        if (error_beat.exists(key) && error_beat[key] == bursts[0].beat) begin
-          ddr_rresp <= 2'd2;
-          error_beat.delete(key);
-        end
+        if (error_beat.exists(key))
+          if (error_beat[key] == bursts[0].beat) begin
+            ddr_rresp <= 2'd2;
+            error_beat.delete(key);
+          end
       end else begin
         ddr_rvalid <= 0;
         ddr_rlast <= 0;

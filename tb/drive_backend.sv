@@ -36,7 +36,9 @@ module drive_backend (
   localparam logic [1:0] CPL_RESET = 2'd3;
 
   // settings
+  logic trace = 0;
   int ready_pct = 100;
+  int stall_period = 0;
   int delay_min = 4;
   int delay_max = 40;
   int read_error_pct = 0;
@@ -84,10 +86,8 @@ module drive_backend (
 
   // counters for the bench
   int commands_to_drive [32];
-  int unknown_aborts = 0;
   int data_errors = 0;
   longint data_beats = 0;
-  longint busy_cycles = 0;
 
   // first data beat of each destage write, for the destage figure
   typedef struct {
@@ -154,15 +154,6 @@ module drive_backend (
     return open_commands.num() == 0 && reset_queue.size() == 0 && bogus_queue.size() == 0 && !presenting;
   endfunction
 
-  function automatic int depth_of(input int drive);
-    int count;
-    count = 0;
-    foreach (open_commands[k])
-      if (k / 32 == drive)
-        count++;
-    return count;
-  endfunction
-
   function automatic longint delay();
     return melkweg_wc_tb.cycle + longint'($urandom_range(delay_max, delay_min));
   endfunction
@@ -198,11 +189,13 @@ module drive_backend (
       held_cmd_valid <= egr_cmd_valid;
       held_cmd_drive <= egr_cmd_drive;
       held_cmd_line <= egr_cmd_line;
-      if (egr_valid)
-        busy_cycles++;
 
       if (egr_valid && egr_ready && egr_cmd_valid) begin
         key = key_of(egr_cmd_drive, egr_cmd_slot);
+        if (trace)
+          $display("trace %0d: egress command %0d drive %0d slot %0d line %h mask %h epoch %0d%s", melkweg_wc_tb.cycle,
+                   egr_cmd_opcode, egr_cmd_drive, egr_cmd_slot, egr_cmd_line, egr_cmd_mask, egr_cmd_epoch,
+                   discarding[egr_cmd_drive] ? " discarded" : "");
         commands_to_drive[egr_cmd_drive]++;
         case (egr_cmd_opcode)
           DCMD_WRITE: begin
@@ -237,8 +230,7 @@ module drive_backend (
                 open_commands[key].aborted = 1;
                 open_commands[key].data_done = 1;
                 open_commands[key].ready_cycle = delay();
-              end else
-                unknown_aborts++;
+              end
             end
           end
           DCMD_RESET_ACK: begin
@@ -325,6 +317,9 @@ module drive_backend (
     taken <= 0;
     if (core_rst_n && cpl_valid && cpl_ready) begin
       taken <= 1;
+      if (trace)
+        $display("trace %0d: completion drive %0d slot %0d status %0d epoch %0d", melkweg_wc_tb.cycle, current.drive,
+                 current.slot, current.status, current.epoch);
       if (current.status == CPL_RESET) begin
         melkweg_wc_tb.u_reference.drive_reset(int'(current.drive));
       end else if (current.bogus) begin
@@ -343,7 +338,11 @@ module drive_backend (
   always @(negedge core_clk) begin
     completion_t pick;
     int drive;
-    egr_ready <= core_rst_n && ($urandom_range(99) < ready_pct);
+    // either random gaps, or runs of 40 stalled cycles once a period
+    if (stall_period > 0)
+      egr_ready <= core_rst_n && (melkweg_wc_tb.cycle % stall_period >= 40);
+    else
+      egr_ready <= core_rst_n && ($urandom_range(99) < ready_pct);
     if (!core_rst_n) begin
       cpl_valid <= 0;
       presenting = 0;
@@ -354,9 +353,9 @@ module drive_backend (
         current = '{drive: drive[4:0], slot: 0, status: CPL_RESET, epoch: 0, bogus: 0};
         // the drive drops every command it holds and discards new ones until RESET_ACK
         discarding[drive] = 1;
-        foreach (open_commands[k])
-          if (k / 32 == drive)
-            open_commands.delete(k);
+        for (int slot = 0; slot < 32; slot++)
+          if (open_commands.exists(drive * 32 + slot))
+            open_commands.delete(drive * 32 + slot);
         presenting = 1;
       end else if (bogus_queue.size() > 0) begin
         current = bogus_queue.pop_front();

@@ -37,7 +37,6 @@ module lite_master (
   logic [1:0] held_bresp;
   logic [1:0] held_rresp;
   logic [31:0] held_rdata;
-  logic dropped = 0;
 
   logic aw_taken;
   logic w_taken;

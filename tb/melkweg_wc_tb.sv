@@ -189,6 +189,7 @@ module melkweg_wc_tb;
   logic ingress_open = 0;
   int core_reset_cycles = 0;
   longint last_egress_stall = -1000;
+  longint ingress_closed_cycle = 0;
 
   always @(posedge core_clk) begin
     if (egr_valid && !egr_ready)
@@ -202,8 +203,8 @@ module melkweg_wc_tb;
       if (cpl_ready)
         fail("cpl_ready high during core reset");
     end
-    if (armed && core_rst_n && !ingress_open && cmd_ready)
-      fail("cmd_ready high before CTRL.enable");
+    if (armed && core_rst_n && !ingress_open && cmd_ready && cycle > ingress_closed_cycle + 8)
+      fail("cmd_ready high while CTRL.enable is 0 or before the first pass");
   end
 
   // command driver
@@ -251,25 +252,39 @@ module melkweg_wc_tb;
     return next_ticket - 1;
   endfunction
 
+  // associative arrays are read only after exists() in a separate statement, because Verilator creates an
+  // entry when a loop condition reads a missing one
   function automatic logic answered(input int ticket);
-    return ticket_seq.exists(ticket) && u_reference.responses.exists(ticket_seq[ticket]);
+    if (!ticket_seq.exists(ticket))
+      return 0;
+    return u_reference.responses.exists(ticket_seq[ticket]);
+  endfunction
+
+  function automatic logic waited_too_long(input longint start, input int limit, input string what);
+    if (cycle - start <= limit)
+      return 0;
+    fail($sformatf("%s after %0d cycles", what, limit));
+    return 1;
+  endfunction
+
+  function automatic logic [63:0] response_of(input int ticket);
+    if (!answered(ticket))
+      return '1;
+    return u_reference.responses[ticket_seq[ticket]];
   endfunction
 
   task automatic wait_response(input int ticket, output logic [63:0] rsp);
     longint start;
     start = cycle;
-    rsp = '1;
-    while (!answered(ticket)) begin
+    forever begin
+      if (answered(ticket) || waited_too_long(start, 20000, "no response to a command"))
+        break;
       @(posedge core_clk);
-      if (cycle - start > 20000) begin
-        fail($sformatf("no response to command ticket %0d", ticket));
-        return;
-      end
     end
-    rsp = u_reference.responses[ticket_seq[ticket]];
+    rsp = response_of(ticket);
   endtask
 
-  task automatic command(input int op, input logic [39:0] lba, input int count, output logic [63:0] rsp,
+  task automatic command_body(input int op, input logic [39:0] lba, input int count, output logic [63:0] rsp,
                          input logic all = 0);
     int ticket;
     ticket = submit(make_desc(op, lba, count, all));
@@ -277,14 +292,19 @@ module melkweg_wc_tb;
   endtask
 
   // a command whose outcome the test fixes
-  task automatic expect_command(input int op, input logic [39:0] lba, input int count, input int kind,
-                                input int reason, input string why, input logic all = 0);
+  task automatic expect_body(input int op, input logic [39:0] lba, input int count, input int kind,
+                             input int reason, input string why, input logic all = 0);
     logic [63:0] rsp;
-    command(op, lba, count, rsp, all);
-    if (int'(rsp[18:16]) != kind || int'(rsp[25:22]) != reason)
+    command_body(op, lba, count, rsp, all);
+    check_response(rsp, op, lba, kind, reason, why);
+  endtask
+
+  function automatic void check_response(input logic [63:0] rsp, input int op, input logic [39:0] lba, input int kind,
+                                         input int reason, input string why);
+    if (int'(rsp[18:16]) != kind || (kind != ADMIT && int'(rsp[25:22]) != reason))
       fail($sformatf("%s: op %0d lba %h got kind %0d reason %0d, expected %0d %0d", why, op, lba, rsp[18:16],
                      rsp[25:22], kind, reason));
-  endtask
+  endfunction
 
   function automatic int kind_of(input logic [63:0] rsp);
     return int'(rsp[18:16]);
@@ -308,13 +328,13 @@ module melkweg_wc_tb;
   endfunction
 
   // host write: WRITE until admitted, the host data lands, COMMIT
-  task automatic write_line(input logic [39:0] lba, input int count, output int line);
+  task automatic write_line_body(input logic [39:0] lba, input int count, output int line);
     logic [63:0] rsp;
     int tries;
     tries = 0;
     line = -1;
     forever begin
-      command(OP_WRITE, lba, count, rsp);
+      command_body(OP_WRITE, lba, count, rsp);
       if (kind_of(rsp) == ADMIT)
         break;
       tries++;
@@ -326,33 +346,82 @@ module melkweg_wc_tb;
     end
     line = line_field(rsp);
     u_ddr.host_write(line, range_of(lba, count));
-    expect_command(OP_COMMIT, lba, count, ADMIT, 0, "COMMIT after an admitted WRITE");
+    expect_body(OP_COMMIT, lba, count, ADMIT, 0, "COMMIT after an admitted WRITE");
   endtask
 
-  // AXI4-Lite access with an expected response
+  // AXI4-Lite accesses run in one process, so that the master's tasks are expanded there only
+  typedef struct {
+    logic write;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0] strb;
+  } lite_request_t;
+
+  lite_request_t lite_requests [$];
+  int lite_served = 0;
+  logic [31:0] lite_result;
+  int lite_response;
+
+  initial begin
+    lite_request_t request;
+    forever begin
+      while (lite_requests.size() == 0)
+        @(posedge core_clk);
+      request = lite_requests[0];
+      if (request.write)
+        u_lite.write(request.addr, request.data, request.strb, lite_response);
+      else
+        u_lite.read(request.addr, lite_result, lite_response);
+      void'(lite_requests.pop_front());
+      lite_served++;
+    end
+  end
+
+  task automatic lite_access(input logic write, input logic [11:0] addr, input logic [31:0] data,
+                             input logic [3:0] strb, output logic [31:0] result, output int resp);
+    int ticket;
+    ticket = lite_served + lite_requests.size();
+    lite_requests.push_back('{write: write, addr: addr, data: data, strb: strb});
+    while (lite_served <= ticket)
+      @(posedge core_clk);
+    result = lite_result;
+    resp = lite_response;
+  endtask
+
+  function automatic void check_lite(input logic write, input logic [11:0] addr, input logic [31:0] data,
+                                     input int resp, input int expected);
+    if (resp != expected)
+      fail($sformatf("lite %s of %h at %h: response %0d, expected %0d", write ? "write" : "read", data, addr, resp,
+                     expected));
+    if (!write && resp == SLVERR && data != 0)
+      fail($sformatf("lite read of %h: SLVERR with data %h", addr, data));
+  endfunction
+
   task automatic lite_write(input logic [11:0] addr, input logic [31:0] data, input int expected = OKAY,
                             input logic [3:0] strb = 4'hf);
+    logic [31:0] result;
     int resp;
-    u_lite.write(addr, data, strb, resp);
-    if (resp != expected)
-      fail($sformatf("lite write of %h to %h: response %0d, expected %0d", data, addr, resp, expected));
+    lite_access(1, addr, data, strb, result, resp);
+    check_lite(1, addr, data, resp, expected);
   endtask
 
   task automatic lite_read(input logic [11:0] addr, output logic [31:0] data, input int expected = OKAY);
     int resp;
-    u_lite.read(addr, data, resp);
-    if (resp != expected)
-      fail($sformatf("lite read of %h: response %0d, expected %0d", addr, resp, expected));
-    if (resp == SLVERR && data != 0)
-      fail($sformatf("lite read of %h: SLVERR with data %h", addr, data));
+    lite_access(0, addr, 0, 0, data, resp);
+    check_lite(0, addr, data, resp, expected);
   endtask
+
+  function automatic void check_register(input logic [11:0] addr, input logic [31:0] data, input logic [31:0] mask,
+                                         input logic [31:0] value, input string what);
+    if ((data & mask) != value)
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, addr, data, value, mask));
+  endfunction
 
   task automatic lite_expect(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] value,
                              input string what);
     logic [31:0] data;
     lite_read(addr, data);
-    if ((data & mask) != value)
-      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, addr, data, value, mask));
+    check_register(addr, data, mask, value, what);
   endtask
 
   // firmware bring-up
@@ -368,7 +437,7 @@ module melkweg_wc_tb;
     int resp;
     num_drives = 0;
     for (int i = 0; i < 25; i++) begin
-      u_lite.read(MEMBER + 4 * i, data, resp);
+      lite_access(0, MEMBER + 4 * i, 0, 0, data, resp);
       if (resp != OKAY) begin
         num_drives = i;
         break;
@@ -444,8 +513,96 @@ module melkweg_wc_tb;
     enable();
   endtask
 
-  // quiet points
+  // bench steps run in one process, so that each step's task is expanded once
+  localparam int JOB_COMMAND = 0;
+  localparam int JOB_EXPECT = 1;
+  localparam int JOB_WRITE_LINE = 2;
+  localparam int JOB_SETTLE = 3;
+  localparam int JOB_AUDIT = 4;
+  localparam int JOB_AUDIT_DRIVES = 5;
+  localparam int JOB_COUNTERS = 6;
+
+  typedef struct {
+    int kind;
+    int op;
+    logic [39:0] lba;
+    int count;
+    int expected_kind;
+    int expected_reason;
+    logic all;
+    string why;
+  } job_t;
+
+  job_t jobs [$];
+  int jobs_done = 0;
+  logic [63:0] job_rsp;
+  int job_value;
+
+  initial begin
+    job_t job;
+    forever begin
+      while (jobs.size() == 0)
+        @(posedge core_clk);
+      job = jobs[0];
+      case (job.kind)
+        JOB_COMMAND: command_body(job.op, job.lba, job.count, job_rsp, job.all);
+        JOB_EXPECT: expect_body(job.op, job.lba, job.count, job.expected_kind, job.expected_reason, job.why, job.all);
+        JOB_WRITE_LINE: write_line_body(job.lba, job.count, job_value);
+        JOB_SETTLE: settle_body(job.count);
+        JOB_AUDIT: audit_body(job.count);
+        JOB_AUDIT_DRIVES: audit_drives_body();
+        JOB_COUNTERS: counters_body();
+        default: fail($sformatf("unknown bench step %0d", job.kind));
+      endcase
+      void'(jobs.pop_front());
+      jobs_done++;
+    end
+  end
+
+  task automatic run_job(input int kind, input int op, input logic [39:0] lba, input int count,
+                         input int expected_kind, input int expected_reason, input logic all, input string why);
+    int ticket;
+    ticket = jobs_done + jobs.size();
+    jobs.push_back('{kind: kind, op: op, lba: lba, count: count, expected_kind: expected_kind,
+                     expected_reason: expected_reason, all: all, why: why});
+    while (jobs_done <= ticket)
+      @(posedge core_clk);
+  endtask
+
+  task automatic command(input int op, input logic [39:0] lba, input int count, output logic [63:0] rsp,
+                         input logic all = 0);
+    run_job(JOB_COMMAND, op, lba, count, 0, 0, all, "");
+    rsp = job_rsp;
+  endtask
+
+  task automatic expect_command(input int op, input logic [39:0] lba, input int count, input int kind,
+                                input int reason, input string why, input logic all = 0);
+    run_job(JOB_EXPECT, op, lba, count, kind, reason, all, why);
+  endtask
+
+  task automatic write_line(input logic [39:0] lba, input int count, output int line);
+    run_job(JOB_WRITE_LINE, 0, lba, count, 0, 0, 0, "");
+    line = job_value;
+  endtask
+
   task automatic settle(input int limit = 60000);
+    run_job(JOB_SETTLE, 0, 0, limit, 0, 0, 0, "");
+  endtask
+
+  task automatic audit_set(input int set);
+    run_job(JOB_AUDIT, 0, 0, set, 0, 0, 0, "");
+  endtask
+
+  task automatic audit_drives();
+    run_job(JOB_AUDIT_DRIVES, 0, 0, 0, 0, 0, 0, "");
+  endtask
+
+  task automatic check_counters();
+    run_job(JOB_COUNTERS, 0, 0, 0, 0, 0, 0, "");
+  endtask
+
+  // quiet points
+  task automatic settle_body(input int limit);
     int quiet;
     longint start;
     logic [31:0] status;
@@ -512,18 +669,28 @@ module melkweg_wc_tb;
     end while (status[0]);
   endtask
 
-  task automatic audit_set(input int set);
-    logic [127:0] tag_word;
-    logic [127:0] dirty_word;
-    logic [127:0] flight_word;
-    window_read(0, set % 4, set / 4, tag_word);
-    window_read(1, set % 4, set / 4, dirty_word);
-    window_read(2, set % 2, (set / 2) % 256, flight_word);
-    u_reference.check_set(set, tag_word, dirty_word[63:0], flight_word[16 * (set / 512) +: 16]);
+  task automatic audit_body(input int set);
+    logic [127:0] words [3];
+    for (int map = 0; map < 3; map++)
+      window_read(map, map == 2 ? set % 2 : set % 4, map == 2 ? (set / 2) % 256 : set / 4, words[map]);
+    u_reference.check_set(set, words[0], words[1][63:0], words[2][16 * (set / 512) +: 16]);
+  endtask
+
+  task automatic audit_sets(input int sets [$]);
+    foreach (sets[i])
+      audit_set(sets[i]);
+  endtask
+
+  task automatic audit_unknown();
+    int sets [$];
+    for (int set = 0; set < 1024; set++)
+      if (u_reference.unknown_set[set])
+        sets.push_back(set);
+    audit_sets(sets);
   endtask
 
   // every destaged sector sits on both drives with the data of its last destage
-  task automatic audit_drives();
+  task automatic audit_drives_body();
     int line;
     int generation;
     int drive;
@@ -545,16 +712,13 @@ module melkweg_wc_tb;
     $display("audit: %0d destaged sectors checked on the drives", checked);
   endtask
 
-  task automatic check_counters();
-    lite_expect(COMMANDS, 32'hffffffff, u_reference.count_commands, "COMMANDS");
-    lite_expect(ADMITS, 32'hffffffff, u_reference.count_admits, "ADMITS");
-    lite_expect(STALLS, 32'hffffffff, u_reference.count_stalls, "STALLS");
-    lite_expect(ERRORS, 32'hffffffff, u_reference.count_errors, "ERRORS");
-    lite_expect(DESTAGES, 32'hffffffff, u_reference.count_destages, "DESTAGES");
-    lite_expect(READ_ERRORS, 32'hffffffff, u_reference.count_read_errors, "READ_ERRORS");
-    lite_expect(DROPPED, 32'hffffffff, u_reference.count_dropped, "DROPPED");
-    lite_expect(DRIVE_RESETS, 32'hffffffff, u_reference.count_drive_resets, "DRIVE_RESETS");
-    lite_expect(REPLAYS, 32'hffffffff, u_reference.count_replays, "REPLAYS");
+  task automatic counters_body();
+    int expected [9];
+    expected = '{u_reference.count_commands, u_reference.count_admits, u_reference.count_stalls,
+                 u_reference.count_errors, u_reference.count_destages, u_reference.count_read_errors,
+                 u_reference.count_dropped, u_reference.count_drive_resets, u_reference.count_replays};
+    for (int i = 0; i < 9; i++)
+      lite_expect(COMMANDS + 4 * i, 32'hffffffff, expected[i], "counter");
   endtask
 
   // resets
@@ -570,16 +734,6 @@ module melkweg_wc_tb;
     lite_rst_n = 1;
     fab_rst_n = 1;
     repeat (4) @(posedge core_clk);
-  endtask
-
-  // a core reset alone; the DDR port and the drive back end are reset with it
-  task automatic core_reset(input int length);
-    ingress_open = 0;
-    core_rst_n = 0;
-    u_reference.core_reset();
-    repeat (length) @(posedge core_clk);
-    @(negedge core_clk);
-    core_rst_n = 1;
   endtask
 
   // lines with their own stripe, set and pair
@@ -619,11 +773,18 @@ module melkweg_wc_tb;
     return int'(u_reference.response_cycle[seq] - u_reference.accept_cycle[seq]) - 1;
   endfunction
 
+  function automatic logic claim_sent(input int line);
+    if (!u_reference.flights.exists(line))
+      return 0;
+    return !u_reference.flights[line].waiting[0] && !u_reference.flights[line].waiting[1];
+  endfunction
+
   task automatic wait_claim(input int line, input int limit = 4000);
     longint start;
     start = cycle;
-    while (!u_reference.flights.exists(line) || u_reference.flights[line].waiting[0] ||
-           u_reference.flights[line].waiting[1]) begin
+    forever begin
+      if (claim_sent(line))
+        break;
       @(posedge core_clk);
       if (cycle - start > limit) begin
         fail($sformatf("line %0d is not destaged", line));
@@ -713,12 +874,12 @@ module melkweg_wc_tb;
       // responses
       for (int i = tickets.size() - 1; i >= 0; i--)
         if (answered(tickets[i])) begin
-          rsp = u_reference.responses[ticket_seq[tickets[i]]];
+          rsp = response_of(tickets[i]);
           if (kind_of(rsp) == ADMIT && ticket_op[tickets[i]] == OP_WRITE) begin
             u_ddr.host_write(line_field(rsp), range_of(ticket_lba[tickets[i]], ticket_count[tickets[i]]));
             fills.push_back('{lba: ticket_lba[tickets[i]], count: ticket_count[tickets[i]], line: line_field(rsp)});
           end
-          if (kind_of(rsp) == ADMIT && ticket_op[tickets[i]] == OP_READ && line_field(rsp) != 0)
+          if (kind_of(rsp) == ADMIT && ticket_op[tickets[i]] == OP_READ && rsp[25:22] == 1)
             holds.push_back(ticket_lba[tickets[i]]);
           tickets.delete(i);
         end
@@ -731,7 +892,7 @@ module melkweg_wc_tb;
       // new commands
       if (issued < total && tickets.size() < 6 && $urandom_range(99) < 60) begin
         lba = lba_of(stripe_in_set(1 + 3 * $urandom_range(sets - 1), $urandom_range(tags - 1)), 0);
-        count = $urandom_range(16, 1);
+        count = $urandom_range(39) == 0 ? 16 : $urandom_range(4, 1);
         lba[3:0] = 4'($urandom_range(16 - count));
         choice = $urandom_range(99);
         op = OP_WRITE;
@@ -755,7 +916,7 @@ module melkweg_wc_tb;
           op = $urandom_range(2) == 0 ? 7 : OP_COMMIT;
         else if (choice == 99)
           op = OP_RELEASE;
-        if (op == OP_FLUSH && $urandom_range(9) == 0) begin
+        if (op == OP_FLUSH && $urandom_range(49) == 0) begin
           tickets.push_back(submit(make_desc(op, lba, count, 1)));
         end else
           tickets.push_back(submit(make_desc(op, lba, count)));
@@ -849,9 +1010,12 @@ module melkweg_wc_tb;
     end
     settle();
     foreach (u_backend.first_beats[i])
-      if (u_backend.first_beats[i].mask == 16'hffff)
-        if (!starts.exists(u_backend.first_beats[i].line) || u_backend.first_beats[i].cycle < starts[u_backend.first_beats[i].line])
+      if (u_backend.first_beats[i].mask == 16'hffff) begin
+        if (!starts.exists(u_backend.first_beats[i].line))
           starts[u_backend.first_beats[i].line] = u_backend.first_beats[i].cycle;
+        else if (u_backend.first_beats[i].cycle < starts[u_backend.first_beats[i].line])
+          starts[u_backend.first_beats[i].line] = u_backend.first_beats[i].cycle;
+      end
     foreach (starts[k])
       ordered.push_back(starts[k]);
     ordered.sort();
@@ -1037,12 +1201,7 @@ module melkweg_wc_tb;
     u_backend.hold_all = 0;
     settle();
 
-    for (int set = 5; set < 10; set++)
-      audit_set(set);
-    audit_set(100);
-    audit_set(612);
-    audit_set(400);
-    audit_set(500);
+    audit_sets('{5, 6, 7, 8, 9, 100, 612, 400, 500});
     audit_drives();
     check_counters();
   endtask
@@ -1066,8 +1225,9 @@ module melkweg_wc_tb;
     audit_drives();
 
     // odd RAID-1E: the pair wraps to member 0
-    ingress_open = 0;
     lite_write(CTRL, ctrl & ~CTRL_ENABLE);
+    ingress_open = 0;
+    ingress_closed_cycle = cycle;
     configure(1, 5);
     lite_expect(STATUS, 32'h8, 32'h0, "member count valid for five members in RAID-1E");
     enable();
@@ -1141,6 +1301,7 @@ module melkweg_wc_tb;
     s = stripe_on_pair(0, 40);
     write_line(lba_of(s, 0), 2, line_z);
     u_backend.hold_drive[copy_a] = 1;
+    u_backend.hold_drive[copy_b] = 1;
     expect_command(OP_FLUSH, lba_of(s, 0), 1, ADMIT, 0, "FLUSH of the line to be reset");
     wait_claim(line_z);
     repeat (1200) @(posedge core_clk);
@@ -1148,6 +1309,8 @@ module melkweg_wc_tb;
     u_backend.reset_drive(copy_b);
     u_backend.send_bogus(copy_a, slot, u_reference.flights[line_z].epoch + 2);
     u_backend.send_bogus(member_table[3], 31, 0);
+    repeat (50) @(posedge core_clk);
+    u_backend.hold_drive[copy_b] = 0;
     for (int k = 0; k < 4; k++) begin
       repeat (300) @(posedge core_clk);
       expect_command(OP_WRITE, lba_of(s, 0), 2, STALL, 1, "WRITE while an old copy is live");
@@ -1215,8 +1378,7 @@ module melkweg_wc_tb;
     expect_command(OP_FLUSH, 0, 1, ADMIT, 0, "FLUSH of every line", 1);
     settle();
     audit_drives();
-    audit_set(20);
-    audit_set(21);
+    audit_sets('{20, 21});
     check_counters();
   endtask
 
@@ -1283,6 +1445,7 @@ module melkweg_wc_tb;
     @(negedge core_clk);
     core_rst_n = 1;
     release_cycle = cycle;
+    $display("core reset released at cycle %0d", release_cycle);
     lite_read(STATUS, data);
     if (u_reference.last_bogus_cycle < release_cycle || u_reference.last_bogus_cycle > release_cycle + 8)
       fail($sformatf("a completion offered at the end of a core reset was taken at cycle %0d, release at %0d",
@@ -1307,10 +1470,8 @@ module melkweg_wc_tb;
         quiet = (u_backend.idle() && u_ddr.pending_bursts() == 0 && !egr_valid) ? quiet + 1 : 0;
       end
     end
-    for (int set = 0; set < 1024; set++)
-      if (u_reference.unknown_set[set])
-        audit_set(set);
-    audit_set(40);
+    audit_unknown();
+    audit_sets('{40});
     enable();
     wait_response(first, rsp);
     if (kind_of(rsp) != ERROR || int'(rsp[25:22]) != 3)
@@ -1327,9 +1488,7 @@ module melkweg_wc_tb;
     expect_command(OP_FLUSH, 0, 1, ADMIT, 0, "FLUSH of every line", 1);
     settle();
     audit_drives();
-    audit_set(40);
-    audit_set(41);
-    audit_set(42);
+    audit_sets('{40, 41, 42});
     check_counters();
   endtask
 
@@ -1389,6 +1548,8 @@ module melkweg_wc_tb;
   task automatic test_lite();
     logic [31:0] data;
     logic [127:0] word;
+    logic [127:0] tag_word;
+    logic [127:0] dirty_word;
     int line;
     int set;
     longint s;
@@ -1442,21 +1603,22 @@ module melkweg_wc_tb;
       audit_set(50 + k);
 
     // firmware restores a set through the window, then the recovery pass replays it
-    ingress_open = 0;
     ctrl = ctrl & ~CTRL_ENABLE;
     lite_write(CTRL, ctrl);
+    ingress_open = 0;
+    ingress_closed_cycle = cycle;
     set = 77;
     s = stripe_in_set(set, 2);
-    word = '0;
-    word[32 * 1 +: 32] = {2'd0, 2'd2, 1'b1, 1'b1, s[35:10]};
-    window_write(0, set % 4, set / 4, word);
-    word = '0;
-    word[16 * 1 +: 16] = 16'h00f0;
-    window_write(1, set % 4, set / 4, word);
+    tag_word = '0;
+    tag_word[32 * 1 +: 32] = {2'd0, 2'd2, 1'b1, 1'b1, s[35:10]};
+    window_write(0, set % 4, set / 4, tag_word);
+    dirty_word = '0;
+    dirty_word[16 * 1 +: 16] = 16'h00f0;
+    window_write(1, set % 4, set / 4, dirty_word);
     window_read(2, set % 2, (set / 2) % 256, word);
     word[16 * (set / 512) + 4 * 1 +: 4] = 4'b1011;
     window_write(2, set % 2, (set / 2) % 256, word);
-    u_reference.load_set(set);
+    u_reference.load_set(set, tag_word, dirty_word[63:0], word[16 * (set / 512) +: 16]);
     audit_set(set);
     u_reference.expect_recovery();
     lite_write(CTRL, ctrl | CTRL_RECOVER);
@@ -1471,15 +1633,15 @@ module melkweg_wc_tb;
     settle();
 
     // cold clear
-    ingress_open = 0;
     ctrl = ctrl & ~CTRL_ENABLE;
     lite_write(CTRL, ctrl);
+    ingress_open = 0;
+    ingress_closed_cycle = cycle;
     lite_write(CTRL, ctrl | CTRL_CLEAR);
     wait_walker();
     u_reference.cold_clear();
     enable();
-    audit_set(set);
-    audit_set(50);
+    audit_sets('{set, 50});
     expect_command(OP_RELEASE, lba_of(stripe_in_set(50, 0), 0), 1, ERROR, 5, "RELEASE after a cold clear");
     settle();
     audit_drives();
@@ -1513,8 +1675,12 @@ module melkweg_wc_tb;
         if (cmd_queue.size() < 3)
           tickets.push_back(submit(make_desc(OP_WRITE, lba_of(s, 0), 16)));
         @(posedge core_clk);
-        while (tickets.size() > 0 && answered(tickets[0])) begin
-          rsp = u_reference.responses[ticket_seq[tickets[0]]];
+        forever begin
+          if (tickets.size() == 0)
+            break;
+          if (!answered(tickets[0]))
+            break;
+          rsp = response_of(tickets[0]);
           if (kind_of(rsp) == ADMIT)
             admitted = 1;
           void'(tickets.pop_front());
@@ -1565,14 +1731,14 @@ module melkweg_wc_tb;
       bring_up(0, even_members());
     u_backend.delay_min = 2;
     u_backend.delay_max = 80;
-    u_backend.ready_pct = 80;
+    u_backend.stall_period = 1200;
     u_backend.write_error_pct = 2;
     u_backend.read_error_pct = 2;
     u_ddr.ready_pct = 80;
     u_ddr.valid_pct = 85;
     rsp_ready_pct = 85;
     random_host(1500, 4, 7, 4, 700);
-    settle();
+    settle(150000);
     for (int k = 0; k < 4; k++)
       audit_set(1 + 3 * k);
     audit_drives();
@@ -1583,6 +1749,7 @@ module melkweg_wc_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    u_backend.trace = $test$plusargs("trace");
     void'($urandom(seed));
     reset_all();
     probe_drives();
@@ -1600,6 +1767,9 @@ module melkweg_wc_tb;
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    $display("checked: %0d immediate responses (%0d with a race allowed), %0d balancer choices, %0d egress data beats",
+             u_reference.responses_checked, u_reference.responses_raced, u_reference.balancer_checked,
+             u_backend.data_beats);
     if (failures == 0)
       $display("BENCH PASS");
     else

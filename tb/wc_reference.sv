@@ -77,9 +77,11 @@ module wc_reference (
     longint created;
   } transition_t;
 
+  // a request is confirmed once its command's response is seen; only then can a later command meet its claim
   typedef struct {
     int line;
     longint source;
+    logic confirmed;
   } request_t;
 
   typedef struct {
@@ -148,6 +150,7 @@ module wc_reference (
   transition_t pending [$];
   request_t requests [$];
   logic sweep_possible = 0;
+  longint sweep_source = 0;
   flight_t flights [int];
 
   slot_t slots [32][32];
@@ -185,7 +188,11 @@ module wc_reference (
 
   logic held_valid = 0;
   logic [63:0] held_data;
-  int mismatches = 0;
+
+  // how much of the checking was exact
+  int responses_checked = 0;
+  int responses_raced = 0;
+  int balancer_checked = 0;
 
   function automatic void fail(input string text);
     melkweg_wc_tb.fail(text);
@@ -294,11 +301,12 @@ module wc_reference (
     return next;
   endfunction
 
-  function automatic logic float_possible(input int index);
-    if (sweep_possible)
+  // seq 0 asks for any claim that may come, seq > 0 for one that the command of that seq may meet
+  function automatic logic float_possible(input int index, input longint seq = 0);
+    if (sweep_possible && (seq == 0 || seq > sweep_source))
       return 1;
     foreach (requests[i])
-      if (requests[i].line == index)
+      if (requests[i].line == index && (seq == 0 || (requests[i].confirmed && requests[i].source < seq)))
         return 1;
     return 0;
   endfunction
@@ -329,7 +337,7 @@ module wc_reference (
           forced = count;
         count++;
       end
-    if (float_possible(index) && claimable(chain[count - 1])) begin
+    if (float_possible(index, seq) && claimable(chain[count - 1])) begin
       chain[count] = apply(T_FLOAT, chain[count - 1]);
       kinds[count] = T_FLOAT;
       count++;
@@ -383,7 +391,7 @@ module wc_reference (
     freeing = count_slots(drive, FREEING);
     allocating = allocations_in_progress(drive);
     // room also needs space in the egress command queue, so it is only certain while egress flows
-    if (free_slots > allocating && cycle > melkweg_wc_tb.last_egress_stall + 200)
+    if (free_slots > allocating && cycle > melkweg_wc_tb.last_egress_stall + 32)
       return 1;
     if (free_slots + freeing == 0)
       return 0;
@@ -554,11 +562,13 @@ module wc_reference (
     op = int'(desc[2:0]);
     set = int'(desc[33:24]);
     if (static_error(desc) == 0) begin
-      if (op == OP_FLUSH && desc[3])
+      if (op == OP_FLUSH && desc[3]) begin
+        if (!sweep_possible)
+          sweep_source = accepted;
         sweep_possible = 1;
-      else if (op == OP_WRITE || op == OP_FLUSH)
+      end else if (op == OP_WRITE || op == OP_FLUSH)
         for (int w = 0; w < 4; w++)
-          requests.push_back('{line: set * 4 + w, source: accepted});
+          requests.push_back('{line: set * 4 + w, source: accepted, confirmed: 0});
     end
     return accepted;
   endfunction
@@ -569,12 +579,11 @@ module wc_reference (
         requests.delete(i);
   endfunction
 
+  // the design drops a request for a line that has an entry, so a claim ends every request for its line
   function automatic void take_request(input int index);
-    foreach (requests[i])
-      if (requests[i].line == index) begin
+    for (int i = requests.size() - 1; i >= 0; i--)
+      if (requests[i].line == index)
         requests.delete(i);
-        return;
-      end
   endfunction
 
   // an invalid way counts as older than every valid way
@@ -636,6 +645,7 @@ module wc_reference (
     int hit_way;
     int way;
     logic evaluated;
+    logic raced;
     int read_index;
     logic was_valid;
     logic [35:0] row_b;
@@ -694,6 +704,7 @@ module wc_reference (
     room_secondary = room(secondary, c.cycle);
     any_match = 0;
     evaluated = 0;
+    raced = 0;
     request_ways = 0;
     drive_allowed[0] = 0;
     drive_allowed[1] = 0;
@@ -714,6 +725,9 @@ module wc_reference (
         d = decide(desc, ways, room_p || room_s);
         if (!evaluated)
           first_decision = d;
+        else if (d.kind != first_decision.kind || d.reason != first_decision.reason || d.way != first_decision.way ||
+                 d.cache_mask != first_decision.cache_mask)
+          raced = 1;
         evaluated = 1;
         matched = d.kind == kind && d.reason == reason;
         if (matched && kind == ADMIT && d.reason == 1)
@@ -739,6 +753,9 @@ module wc_reference (
         end
       end
     end
+    responses_checked++;
+    if (raced)
+      responses_raced++;
     if (!any_match) begin
       mismatch(c, rsp, $sformatf("kind %0d reason %0d way %0d mask %h (first candidate)", first_decision.kind,
                                  first_decision.reason, first_decision.way, first_decision.cache_mask));
@@ -780,6 +797,9 @@ module wc_reference (
       drop_requests(c.seq, set * 4 + hit_way);
     else
       drop_requests(c.seq, -1);
+    foreach (requests[i])
+      if (requests[i].source == c.seq)
+        requests[i].confirmed = 1;
 
     // effects
     if (kind != ADMIT)
@@ -878,6 +898,8 @@ module wc_reference (
       else
         expected = primary;
     end
+    if (expected >= 0)
+      balancer_checked++;
     if (expected >= 0 && chosen != expected)
       fail($sformatf("balancer: READ %s went to drive %0d, expected %0d (depths %0d,%0d)", describe(desc), chosen,
                      expected, count_slots(primary, USED), count_slots(secondary, USED)));
@@ -894,7 +916,6 @@ module wc_reference (
   endfunction
 
   function automatic void mismatch(input command_t c, input logic [63:0] rsp, input string expected);
-    mismatches++;
     fail($sformatf("command %0d (%s, accepted at cycle %0d): response kind %0d reason %0d line %0d mask %h drive %0d slot %0d, expected %s",
                    c.seq, describe(c.desc), c.cycle, rsp[18:16], rsp[25:22], rsp[37:26], rsp[53:38], rsp[58:54],
                    rsp[63:59], expected));
@@ -1189,8 +1210,10 @@ module wc_reference (
   function automatic void egress_abort(input int drive, input int slot);
     int index;
     index = slots[drive][slot].line;
-    if (!slots[drive][slot].write || index < 0 || !flights.exists(index) || !flights[index].abort)
-      fail($sformatf("ABORT to drive %0d slot %0d, whose line had no DDR error", drive, slot));
+    if (slots[drive][slot].write && index >= 0 && flights.exists(index))
+      if (flights[index].abort)
+        return;
+    fail($sformatf("ABORT to drive %0d slot %0d, whose line had no DDR error", drive, slot));
   endfunction
 
   function automatic void reset_ack(input int drive);
@@ -1354,6 +1377,9 @@ module wc_reference (
       seen.outb = flight_half[4 * w + 1];
       seen.epoch = flight_half[4 * w + 2 +: 2];
       if (unknown_set[set]) begin
+        for (int i = pending.size() - 1; i >= 0; i--)
+          if (pending[i].line == set * 4 + w)
+            pending.delete(i);
         if (seen.fill || seen.hold != 0 || seen.outa || seen.outb)
           fail($sformatf("set %0d way %0d keeps fill %0b hold %0d out %0b%0b after the recovery pass", set, w,
                          seen.fill, seen.hold, seen.outa, seen.outb));
@@ -1368,8 +1394,20 @@ module wc_reference (
   endfunction
 
   // firmware wrote the set through the window
-  function automatic void load_set(input int set);
-    unknown_set[set] = 1;
+  function automatic void load_set(input int set, input logic [127:0] tag_word, input logic [63:0] dirty_word,
+                                   input logic [15:0] flight_half);
+    for (int w = 0; w < 4; w++) begin
+      lines[set * 4 + w].tag = tag_word[32 * w +: 26];
+      lines[set * 4 + w].valid = tag_word[32 * w + 26];
+      lines[set * 4 + w].fill = tag_word[32 * w + 27];
+      lines[set * 4 + w].hold = tag_word[32 * w + 28 +: 2];
+      lines[set * 4 + w].age = tag_word[32 * w + 30 +: 2];
+      lines[set * 4 + w].dirty = dirty_word[16 * w +: 16];
+      lines[set * 4 + w].outa = flight_half[4 * w];
+      lines[set * 4 + w].outb = flight_half[4 * w + 1];
+      lines[set * 4 + w].epoch = flight_half[4 * w + 2 +: 2];
+    end
+    unknown_set[set] = 0;
   endfunction
 
   // a recovery pass replays every line with a copy outstanding
@@ -1382,13 +1420,6 @@ module wc_reference (
         flights[index].waiting[1] = 0;
         flights[index].replay_expected = 1;
       end
-  endfunction
-
-  function automatic logic any_unknown();
-    for (int s = 0; s < 1024; s++)
-      if (unknown_set[s])
-        return 1;
-    return 0;
   endfunction
 
   // helpers for the tests
