@@ -497,8 +497,9 @@ module destage_engine
   logic [ENTRY_W-1:0]  error_entry;
   logic                abort_now;
 
-  assign ddr_rready = (burst_count != 2'd0);
-  assign read_fire = ddr_rvalid & ddr_rready;
+  // a burst is issued only when its staging space is free, so every beat can be taken
+  assign ddr_rready = 1'b1;
+  assign read_fire = ddr_rvalid & (burst_count != 2'd0);
   assign read_bank = burst_bank[0];
   assign burst_end = read_fire & ddr_rlast;
   assign read_error = read_fire & (ddr_rresp != 2'b00);
