@@ -1,14 +1,16 @@
 module destage_engine
   import melkweg_wc_pkg::*;
-#(
-  parameter int NUM_DRIVES = 16
-) (
+(
   input  logic                              clk,
   input  logic                              rst_n,
 
   input  logic [3:0]                        cfg_ddr_base,
-  input  logic [DRIVE_W-1:0]                cfg_member_count,
-  input  logic [NUM_DRIVES-1:0][DRIVE_W-1:0] cfg_members,
+
+  output logic [STRIPE_W-1:0]               map_stripe,
+  input  logic [DRIVE_W-1:0]                map_primary_drive,
+  input  logic [DRIVE_W-1:0]                map_secondary_drive,
+  input  logic [ROW_W-1:0]                  map_primary_row,
+  input  logic [ROW_W-1:0]                  map_secondary_row,
 
   input  logic                              dsr_valid,
   input  logic [SET_W-1:0]                  dsr_set,
@@ -214,8 +216,7 @@ module destage_engine
   prepare_state_t      prepare_state;
   logic [ENTRY_W-1:0]  prepare_entry;
   logic                prepare_copy;
-  logic [1:0]          map_count;
-  logic [STRIPE_W-1:0] stripe;
+  logic [2:0]          map_count;
   logic [DRIVE_W-1:0]  map_drive_a;
   logic [DRIVE_W-1:0]  map_drive_b;
   logic [ROW_W-1:0]    map_row_a;
@@ -272,7 +273,7 @@ module destage_engine
   assign response_ok = (prepare_state == PREPARE_RESPONSE) & clm_rsp_valid & clm_rsp_ok;
   assign response_fail = (prepare_state == PREPARE_RESPONSE) & clm_rsp_valid & ~clm_rsp_ok;
   assign sweep_miss = response_fail & clm_any & (clm_set == sweep_set);
-  assign map_capture = (prepare_state == PREPARE_MAP) & (map_count == 2'd3);
+  assign map_capture = (prepare_state == PREPARE_MAP) & (map_count == 3'd5);
   assign allocate_done = (prepare_state == PREPARE_ALLOCATE) & dsa_ready;
   assign fetch_push = allocate_done & prepare_copy;
   assign fetch_push_entry = prepare_entry;
@@ -327,7 +328,7 @@ module destage_engine
           end
         end
         PREPARE_MAP: begin
-          map_count <= map_count + 2'd1;
+          map_count <= map_count + 3'd1;
           if (map_capture) begin
             prepare_state <= PREPARE_ALLOCATE;
             prepare_copy <= 1'b0;
@@ -345,29 +346,26 @@ module destage_engine
     end
   end
 
-  // The mapper recomputes every cycle from this register. Its drives are valid two edges after
-  // the load and its rows three, and the capture waits for map_count 3.
+  // The shared mapper takes this register at W edges only. A claim response lands at a W edge,
+  // so the drives are valid three cycles later (a w_phase high cycle, map_count 3) and the rows
+  // four cycles later (map_count 4). Both are held here for the capture and the allocation.
   always_ff @(posedge clk) begin
     if (response_ok) begin
-      stripe <= {clm_rsp_tag, clm_rsp_set};
+      map_stripe <= {clm_rsp_tag, clm_rsp_set};
     end
   end
 
-  stripe_mapper #(
-    .NUM_DRIVES(NUM_DRIVES)
-  ) u_mapper (
-    .clk(clk),
-    .stripe(stripe),
-    .member_count(cfg_member_count),
-    .member_table(cfg_members),
-    .primary_drive(map_drive_a),
-    .secondary_drive(map_drive_b),
-    .primary_row(map_row_a),
-    .secondary_row(map_row_b)
-  );
+  always_ff @(posedge clk) begin
+    if (prepare_state == PREPARE_MAP && map_count == 3'd3) begin
+      map_drive_a <= map_primary_drive;
+      map_drive_b <= map_secondary_drive;
+    end
+    if (prepare_state == PREPARE_MAP && map_count == 3'd4) begin
+      map_row_a <= map_primary_row;
+      map_row_b <= map_secondary_row;
+    end
+  end
 
-  // The mapper outputs still hold during allocation, because the stripe register changes only
-  // at the next claim response.
   assign dsa_valid = (prepare_state == PREPARE_ALLOCATE);
   assign dsa_drive = prepare_copy ? map_drive_b : map_drive_a;
   assign dsa_lba = {prepare_copy ? map_row_b : map_row_a, lowest_sector(entry_mask[prepare_entry])};

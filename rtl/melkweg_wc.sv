@@ -241,7 +241,7 @@ module melkweg_wc
     .command_drive(egr_cmd_drive)
   );
 
-  // command ingress and host stripe mapping
+  // command ingress
   logic                ing_valid;
   logic                ing_ready;
   logic [2:0]          ing_opcode;
@@ -273,19 +273,6 @@ module melkweg_wc
     .ing_mask(ing_mask),
     .ing_bad_opcode(ing_bad_opcode),
     .ing_bad_range(ing_bad_range)
-  );
-
-  stripe_mapper #(
-    .NUM_DRIVES(NUM_DRIVES)
-  ) u_host_mapper (
-    .clk(core_clk),
-    .stripe(ing_stripe),
-    .member_count(cfg_member_count),
-    .member_table(cfg_members),
-    .primary_drive(map_primary_drive),
-    .secondary_drive(map_secondary_drive),
-    .primary_row(map_primary_row),
-    .secondary_row(map_secondary_row)
   );
 
   // lookup pipeline
@@ -484,14 +471,17 @@ module melkweg_wc
   logic [1:0]          egd_held;
   logic                write_queued;
 
-  destage_engine #(
-    .NUM_DRIVES(NUM_DRIVES)
-  ) u_destage_engine (
+  logic [STRIPE_W-1:0] destage_stripe;
+
+  destage_engine u_destage_engine (
     .clk(core_clk),
     .rst_n(rst_n),
     .cfg_ddr_base(cfg_ddr_base),
-    .cfg_member_count(cfg_member_count),
-    .cfg_members(cfg_members),
+    .map_stripe(destage_stripe),
+    .map_primary_drive(map_primary_drive),
+    .map_secondary_drive(map_secondary_drive),
+    .map_primary_row(map_primary_row),
+    .map_secondary_row(map_secondary_row),
     .dsr_valid(dsr_valid),
     .dsr_set(dsr_set),
     .dsr_way(dsr_way),
@@ -565,6 +555,22 @@ module melkweg_wc
     .ev_destage(ev_destage),
     .ev_read_error(ev_read_error),
     .ev_replay(ev_replay)
+  );
+
+  // stripe mapper shared by host and destage
+  // The host stripe enters at the edges that close a grant cycle (w_phase low), so the lookup
+  // pipeline sees its drives and rows at the usual edges. The destage stripe enters at the W edges.
+  stripe_mapper #(
+    .NUM_DRIVES(NUM_DRIVES)
+  ) u_mapper (
+    .clk(core_clk),
+    .stripe(w_phase ? destage_stripe : ing_stripe),
+    .member_count(cfg_member_count),
+    .member_table(cfg_members),
+    .primary_drive(map_primary_drive),
+    .secondary_drive(map_secondary_drive),
+    .primary_row(map_primary_row),
+    .secondary_row(map_secondary_row)
   );
 
   // drive queues and read balancing
