@@ -19,11 +19,13 @@ module reset_sync (
     end
   end
 
-  assign rst_async_n = sync_out;
-
   // domain reset, asserted and released on a clock edge
   always_ff @(posedge clk) begin
     rst_n_q <= sync_out;
   end
+
+  // port gate, released together with rst_n_q. Released with sync_out, a port
+  // would take a transfer at the edge that still resets the logic behind it.
+  assign rst_async_n = sync_out & rst_n_q;
 
 endmodule
