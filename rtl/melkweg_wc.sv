@@ -1,7 +1,7 @@
 module melkweg_wc
   import melkweg_wc_pkg::*;
 #(
-  parameter int NUM_DRIVES = 8
+  parameter int NUM_DRIVES = 12
 ) (
   input  logic                   core_clk,
   input  logic                   fab_clk,
