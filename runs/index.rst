@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. WNS and TNS are setup at SS with 5% OCV and the
+specified uncertainty, hold is the worst hold slack at FF, and cells are standard cells without taps and
+end caps. A dash means the stage was not reached. Figures before routing have no extracted parasitics, and
+every figure rests on the typical-only SRAM views derated by 10%, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - drives
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - std cell area (um2)
+   * - r01_grid_standin
+     - stand-in netlist
+     - 16
+     - floorplan and grid
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r02_first_placement
+     - 3b9cb02
+     - 16
+     - detailed placement
+     - -1,914.5
+     - -2,978
+     - -42.8 (ideal clocks)
+     - -
+     - -
+     - 63,346
+     - 7,113 (synthesis)
+   * - r03_prefix_adders
+     - 3b9cb02
+     - 16
+     - detailed placement, then tree and global route trial
+     - -1,323.7 (placed), -1,347.2 (tree)
+     - -2,067 (placed)
+     - +9.1 (after hold repair)
+     - 0 after 22 extra iterations
+     - -
+     - 64,513 placed, 71,657 with tree and hold buffers
+     - -
+   * - r04_w_stage_cut
+     - 1b9a642
+     - 16
+     - detailed placement
+     - -757
+     - -196
+     - -43 (ideal clocks)
+     - -
+     - -
+     - 61,183
+     - -
+   * - r05_shared_mapper
+     - 43152c7 (8 drives)
+     - 8
+     - clock tree with hold repair, routing trial
+     - -620 (placed), -205.8 (tree)
+     - -62 (placed), -34 (tree)
+     - +2.7
+     - see record
+     - -
+     - 40,146 placed, 47,154 with tree and hold buffers
+     - 5,133 (synthesis, after scan swap)
