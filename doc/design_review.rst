@@ -4,9 +4,15 @@ melkweg_wc Design Review
 
 The architecture was reviewed before design work by working concrete cases
 through it and recomputing its budgets. A second review covered the reset and
-recovery rules. Every fault below was shown with its failing case, and the
-melkweg_wc Specification carries its fix. A cover marked planned does not
-exist yet. Naming a cover does not mean that it has passed.
+recovery rules. The protocol models, the testbench and the first flow runs
+then found further faults, and the changes they caused were reviewed the same
+way. Every fault below was shown with its failing case, and the melkweg_wc
+Specification carries its fix.
+
+A bench run is named by its test (run commands, for example, is
+``+test=commands``). All eleven bench runs pass at NUM_DRIVES 12. A model cover
+passes in ``make model``, where each seeded run that turns the fix off stops on
+the failing case. A cover that does not pass yet says so.
 
 Architecture review
 ===================
@@ -27,24 +33,23 @@ Architecture review
      - serious
      - Only dirty sectors are fetched and sent. The drive command carries the
        line and a 16-bit sector mask.
-     - bench run of partial-line destages (sector 3 alone, sectors 0 and 15)
-       with both copies checked (planned)
+     - run commands (sector 3 alone, sectors 0 and 15, both copies checked)
    * - R2
      - ARLEN 255 with 32-byte beats is 8 KiB, so every destage burst crossed
        a 4 KiB boundary, which AXI4 forbids.
      - serious
      - One aligned 4 KiB burst (ARLEN 127) per sector, two per staging bank,
        two in flight.
-     - AXI4 assertions of the bench on the DDR port, the 4 KiB rule included
-       (planned)
+     - AXI4 checks on ``ddr_`` in every run, including the 4 KiB rule (an
+       ARLEN 255 mutant fails every run with a destage)
    * - R3
      - A fully dirty line kept egress busy for 4,096 cycles, and each read miss
        issued meanwhile added a cycle (5,120 cycles a line at half read
        misses).
      - serious
      - A beat carries a data beat and a drive command in separate fields.
-     - bench workload run with read misses during destage, destage_cycles at
-       most 4,096 (planned)
+     - run workload (read misses beside five full lines, destage_cycles
+       4,096)
    * - R4
      - READ hit on a line under destage. Both copies complete, a retried WRITE
        reallocates the way, and the host's DMA overwrites the line while the
@@ -52,8 +57,7 @@ Architecture review
      - serious
      - A 2-bit read-hold count, taken by a READ hit and dropped by RELEASE.
        Held lines are never victims, and WRITE stalls on them.
-     - message model, and a bench run of the read, destage and reallocation
-       race (planned)
+     - message model, run commands (hold against destage and reallocation)
    * - R5
      - Drive 1 resets during a destage. Copy B never clears, the replay is
        refused because a copy is outstanding, and with every entry waiting the
@@ -61,8 +65,8 @@ Architecture review
      - serious
      - On RESET the drive's 32 slots are walked. Reads get READ_ERROR, destage
        entries are marked for replay, and a replay re-arms its own entry.
-     - message model (deadlock), and a bench run of a drive reset with all 8
-       entries busy (planned)
+     - message model (deadlock), run drive_reset (all 8 entries busy, reads
+       queued)
    * - R6
      - After a replay, drive 0 completes the new command before the old one,
        the line goes clean, a newer destage follows, and the old command then
@@ -72,8 +76,8 @@ Architecture review
      - Each entry records each copy's live slots. A bit clears only on the
        newest slot's completion, and the line stays in flight until every
        older slot has completed or been aborted.
-     - message model (order, data, epoch), and a bench run of reordered
-       completions after a drive reset (planned)
+     - message model (order, data, epoch), run drive_reset (replay waits for
+       the old copy, WRITE stalls meanwhile)
    * - R7
      - core_rst_n falls while a WRITE is in W. The tag word keeps fill pending
        but the ADMIT is lost, so the line is pinned forever. Outstanding bits
@@ -81,54 +85,57 @@ Architecture review
      - serious
      - After a core reset the ingress stays closed until a CLEAR or RECOVER
        pass and CTRL.enable. ABORT releases a fill.
-     - message model, and a bench run of a core reset in mid-traffic, after
-       which COMMIT gets ERROR and WRITE is admitted (planned)
+     - message model, run core_reset (WRITE in the pipeline at the reset,
+       COMMIT gets ERROR 3, WRITE admitted)
    * - R8
      - A ready flop with a synchronous reset accepted a descriptor at the first
        edge after core_rst_n fell, and the skid register was cleared at the
        same edge. After release the first lookup read uninitialized macros
        with a member count of 0.
      - serious
-     - Port readies and valids are gated by the synchronizer's asynchronously
-       asserted output. cmd_ready waits for a pass and CTRL.enable.
-     - bench runs of each reset alone in mid-traffic and of an access in the
-       first cycle after it ends, and the four-state Icarus run (planned)
+     - Port readies and valids are gated by a signal asserted
+       asynchronously. cmd_ready waits for a pass and CTRL.enable.
+     - runs core_reset and resets (each reset in mid-traffic, access in the
+       first cycle after it), four-state run (passed before the gate change
+       of F7, not repeated since)
    * - R9
      - The west region stacked tags (84 um), dirty banks (42 um) and in-flight
        banks (42 um) in one column, 168 um against a 150 um core.
      - serious
-     - In-flight banks sit on the south edge beside the dirty banks. The west
-       region is about 125 um wide with a 20 um band.
-     - floorplan script and CI floorplan check, first placed run (planned)
+     - In-flight banks sit on the south edge beside the dirty banks, and the
+       west region is about 125 um wide.
+     - floorplan check, passed on the placement at 16 drives, not yet run on
+       the floorplan at 12 drives
    * - R10
      - The modulo took three stages and ended with D, so the pair was late for
        a READ miss, and a command in the late slot phase left a margin of
        1 cycle, not 2.
      - minor
-     - Two-stage modulo from the ingress register. D checks and reserves
-       room, and W chooses by distance. Latency is 4 or 5 cycles.
-     - bench workload run, admit_latency over both slot phases (planned)
+     - Drives two registers and rows three registers after the mapper's
+       input. D checks and reserves room, and W chooses by distance. Latency
+       is 4 or 5 cycles.
+     - run workload (admit_latency 5 over both slot phases)
    * - R11
      - A host retrying a stalled WRITE every two cycles could starve the
-       completion update that ends the stall.
+       update that ends the stall.
      - minor
-     - Completion updates and destage claims come first, and the walker gets
-       at least one slot in four.
-     - pipeline model (deadlock), and a bench run of a retry storm during
-       destage (planned)
+     - Updates and destage claims come first, and the walker gets at least
+       one slot in four.
+     - pipeline model (an update waits at most one slot), run retry
    * - R12
      - The fabric bus was routed on M5 to M7, but over the macros only M6
        runs east-west.
      - minor
      - The bus is budgeted on M6 over the macros. M6 straps are sparse there,
        and M5 straps join the macros' supply pins.
-     - global-route congestion map of the first placed run (planned)
+     - global-route congestion map, not yet reported (no routed run)
    * - R13
      - Two fabric chains of 576 against core chains of about 320 made shift
        1.8 times longer than needed.
      - minor
      - Three fabric chains of 384 and thirteen core chains.
-     - chain flush script and chain lengths in the scan report (planned)
+     - chain lengths in the scan report (384 and 426 to 427 at 8 drives). The
+       chain flush script is not written yet
    * - R14
      - Hold buffers at five per macro input (about 8,000), fabric repeaters
        and tree cells were missing from a count taken at synthesis, so
@@ -136,8 +143,8 @@ Architecture review
      - minor
      - Cells are counted again at the first placement with clock tree and
        hold repair before NUM_DRIVES is set.
-     - cell counts of the first synthesis and placement in the runs table
-       (planned)
+     - cell counts at 16 and 8 drives (Specification, Units and size). The
+       count at 12 drives is not in yet
 
 Found sound in the same review: forwarding for one set and for a shared
 in-flight word, read and write parity on the single-port macros, macro sizes
@@ -166,8 +173,8 @@ Reset and recovery review
      - serious
      - No pass starts from a reset alone. Firmware writes the configuration
        and then starts CLEAR or RECOVER.
-     - bench run in which cmd_ready and STATUS.pass done stay low after a
-       core reset until a pass is started (planned)
+     - run core_reset (STATUS.pass done and ingress open stay low, no command
+       taken before enable), run lite (RECOVER from restored maps)
    * - R16
      - Synchronous resets fed from the asynchronously asserted output saw the
        reset arrive at any point of the cycle. At the next edge part of the
@@ -175,10 +182,10 @@ Reset and recovery review
        its valid already cleared.
      - serious
      - A third flop (rst_n_q), asserted and released on a clock edge, drives
-       every synchronous reset. The asynchronous output only gates port
+       every synchronous reset. The asynchronous gate acts only on port
        readies and valids.
-     - four-state Icarus run and bench runs of each reset alone in
-       mid-traffic (planned)
+     - runs core_reset and resets, four-state run (passed before the gate
+       change of F7, not repeated since)
    * - R17
      - After a drive reset walk freed the slots, a read miss took a new slot
        on the drive and its READ went out before RESET_ACK. The back end,
@@ -187,8 +194,8 @@ Reset and recovery review
      - serious
      - The drive is blocked from its RESET until RESET_ACK has been sent, and
        a blocked drive has no room.
-     - message model (RESET_ACK behind older commands), and a bench run of a
-       drive reset with read misses in flight (planned)
+     - message model (allocate_early), run drive_reset (reads queued at the
+       reset)
    * - R18
      - A DDR read error freed the entry and its slots at once while the drive
        still held the aborted WRITE. A new command took the slot, and the late
@@ -197,27 +204,132 @@ Reset and recovery review
      - ABORT goes to both live slots. The entry, its slots and the outstanding
        bits stay until each live slot has completed, then the outstanding bits
        clear and the line stays dirty.
-     - message model, and a bench run of an RRESP error with the aborted
-       completions held back (planned)
+     - message model, run ddr_error (ABORT to both copies, ABORTED completions
+       after a delay, line dirty, later destage clean)
    * - R19
      - A host DMA and its COMMIT from before a core reset arrive after the
        pass, when a new WRITE has reserved the same line. The block cannot
        tell the two COMMITs apart and marks sectors dirty with the old DMA's
        data.
      - serious
-     - Firmware sets CTRL.enable only after all host DMA from before the reset
-       has stopped and its pending COMMIT, ABORT and RELEASE commands were
-       discarded. There is no hardware fix, because a descriptor carries no
-       generation that could tell the two COMMITs apart.
-     - message model (firmware rule), and a bench run in which a COMMIT from
-       before a core reset gets ERROR after enable (planned)
+     - A rule of use, not checked by hardware: firmware starts the pass only
+       after all host DMA has stopped, and enables only after the pending
+       COMMIT, ABORT and RELEASE commands were discarded. A descriptor carries
+       no generation that could tell the two COMMITs apart.
+     - message model (recovery_early), run core_reset (COMMIT from before the
+       reset gets ERROR 3 after enable)
    * - R20
      - A core reset cleared the AXI4-Lite handshake registers while the
        master, which is not reset with the core, waited for its response, so
        the master hung.
      - serious
      - The handshake and response registers are reset by lite_rst_n alone.
-       Nothing is accepted during a core reset, and a request handled during
+       Nothing is accepted during a core reset, and a request served during
        it is answered with SLVERR and read data 0.
-     - bench run of an AXI4-Lite access queued behind a held response across
-       a core reset (planned)
+     - run core_reset (lite read queued behind a held response gets SLVERR)
+
+Findings of models, testbench and flow
+======================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A drive resets twice before its first RESET_ACK. A back end with one
+       discard flag leaves its window at the first RESET_ACK, takes commands
+       that the second walk has freed, and later lands an old WRITE after a
+       newer one.
+     - serious
+     - The block sends one RESET_ACK per RESET, in order, and a second RESET
+       waits for the first RESET_ACK. The back end counts RESETs against
+       RESET_ACKs.
+     - message model (reset_count). No bench run: the bench's back end keeps
+       one flag, so this case is open
+   * - F2
+     - A completion passes its drive's RESET. Its slot is freed and reused, so
+       a read takes stale data, and a WRITE slot takes a stale completion once
+       four claims wrap the epoch. DDR read errors make claims without drive
+       traffic, so no epoch width is enough.
+     - serious
+     - Each drive's completions reach ``cpl_`` in order with its RESET after
+       them. The 2-bit epoch stays as a check of the back end, and a mismatch
+       is dropped and counted.
+     - message model (reorder_reads, reorder_epoch), run drive_reset
+       (stale-epoch and free-slot completions dropped and counted)
+   * - F3
+     - A DMA admitted before a core reset lands after the recovery pass has
+       cleared fill pending. The dirty line holds data that was never
+       committed, and the next destage sends it to both copies.
+     - serious
+     - A rule of use: the recovery pass starts only after all host DMA into
+       the cache has stopped.
+     - message model (recovery_early). The rule is not checkable by the
+       bench
+   * - F4
+     - An entry aborted by a DDR read error is also marked for replay by a
+       drive reset. The design had left open which wins.
+     - minor
+     - The abort wins. The entry ends without a replay, and the line stays
+       dirty for a later destage.
+     - message model. No bench run combines the two, so this case is open
+   * - F5
+     - A READ hit with clean sectors takes a hold, and its drive read fails.
+       The design had left open whether READ_ERROR drops the hold.
+     - minor
+     - The hold survives READ_ERROR, and the host drops it with RELEASE.
+     - message model, runs random 1 and 2 (drive read errors with holds)
+   * - F6
+     - The design had left open whether each copy's bit clears at its own
+       completion or both at the end of the entry, nor when the entry is
+       freed.
+     - minor
+     - One update slot clears both bits and frees the entry, so a line has
+       outstanding bits exactly while it has an entry.
+     - message model (ownership), run commands (WRITE stalls with reason 1
+       until both copies complete)
+   * - F7
+     - After a core reset cpl_ready rose one edge before the units left their
+       synchronous reset, so a completion offered in the first cycle was taken
+       and lost (DROPPED stayed 0). The lite readies had the same window.
+     - serious
+     - The port gate falls asynchronously at assertion and rises together
+       with rst_n_q.
+     - run core_reset (found there, passes since the fix)
+   * - F8
+     - At 16 drives the first counts were 48,932 cells at synthesis and
+       71,657 with the clock tree and hold repair, against about 50,000 as
+       placed.
+     - serious
+     - One stripe mapper instead of two (F9), then NUM_DRIVES set from the
+       counts: 8 after the count at 16 drives, 12 after the count of 47,154
+       at 8 drives. The size estimate is corrected, and no logic is added
+       or cut.
+     - cell counts in the Specification, Units and size. The count at 12
+       drives is not in yet
+   * - F9
+     - The two mapper instances took about 6,950 cells each against 4,000
+       planned, and the placed run showed paths of -750 ps from one instance
+       into the other.
+     - serious
+     - One mapper whose input is selected by the slot phase, host stripe in
+       grant cycles and destage stripe in W cycles, with the member-count
+       settings registered inside.
+     - runs mapping and workload (swapping the phase fails both), placed
+       timing of the main run not in yet
+   * - F10
+     - The balancer's distance compare, the copy choice, the lowest free slot
+       and the slot state update ran in one W cycle, about 50 gates and
+       -1,915 ps in the first placed run.
+     - serious
+     - The pair's last positions are registered in D and W makes one compare.
+       The allocation is registered at W and applied at the next edge, and
+       the READ command reaches egress one cycle later.
+     - run mapping (64 balancer choices checked exactly). Placed timing still
+       fails on the W-cycle compare (-457 ps in the placement at 16 drives),
+       so this case is open

@@ -99,7 +99,8 @@ DDR port
 ========
 
 The AXI4 slave must accept 4 KiB INCR bursts of 32-byte beats and return data
-in order, because the port has no ID. The signals that the port does not have
+in order, because the port has no ID. ddr_rready is high whenever the core is
+out of reset, so a beat is taken as soon as it is offered. The signals that the port does not have
 (ID, lock, cache, protection, QoS, region) are tied by the interconnect. The
 cache takes 256 MiB of DDR at DDR_BASE x 2^28. The destage figure of 4,096
 cycles per line holds while a burst's first beat returns within 256 core
@@ -113,7 +114,10 @@ on ``cpl_``. Its duties are:
 
 * Apart from the commands discarded after a drive reset, every WRITE and READ
   gets exactly one completion, which echoes the command's drive, slot and
-  epoch. Completions may come in any order.
+  epoch. A drive may complete its commands in any order, but its completions
+  must reach ``cpl_`` in the order in which it produced them, and a RESET
+  must follow every completion that the drive sent before it. No epoch width
+  protects the block against a completion that passes its drive's RESET.
 * A WRITE writes each run of set bits in its mask at drive LBA line x 16 +
   sector. Its data beats are recognized by egr_data_drive and egr_data_slot,
   because they alternate with those of the other copy.
@@ -123,11 +127,24 @@ on ``cpl_``. Its duties are:
   its own.
 * Read data goes to the host over the system's data path, and the completion
   only reports the end of the READ.
-* A drive reset is reported once, as a completion with status RESET for that
-  drive. From then on the back end discards every command for the drive, and
-  every data beat, until it takes RESET_ACK for the drive. It sends no
-  completion for any command that it received before that RESET_ACK, and no
-  second RESET for the drive before it.
+* A drive reset is reported as a completion with status RESET for that drive.
+  From then on the back end discards every command and data beat for the
+  drive, and sends no completion for any command that it received before the
+  reset or while discarding. A drive may reset again before its RESET_ACK
+  arrives. The block answers every RESET with exactly one RESET_ACK, in order,
+  so the back end must count the RESETs that it has sent for each drive and
+  keep discarding until it has received as many RESET_ACKs.
+* A WRITE completed with ERROR or ABORTED is taken to have written nothing
+  to the media. The line stays dirty and a later destage writes it in full.
+
+Host
+====
+
+The host sends RELEASE for every READ that was admitted with a hold, after
+its own DMA, also when the READ's second response is READ_ERROR. A host DMA
+that fails or is cut off by a core reset may already have written the cache
+line. When those sectors were dirty, the data written becomes the line's data
+and is destaged, so the host must write those sectors again.
 
 Firmware
 ========
@@ -143,7 +160,7 @@ Bring-up
    resets.
 #. Write MEMBERS, MEMBER[0] up to MEMBER[n-1], DDR_BASE and CTRL.raid1e, and
    check that STATUS.member count bad is 0. The drives of the member table
-   must be distinct.
+   must be distinct and below NUM_DRIVES (12).
 #. Set CTRL.clear and wait for STATUS.walker busy to fall. The pass takes
    1,024 slots, at least 2,048 cycles.
 #. Set CTRL.enable. STATUS.ingress open rises, and commands are accepted.
@@ -154,9 +171,13 @@ Recovery after a core reset
 The maps keep their contents, and everything else, configuration included,
 is cleared.
 
-#. Stop all host DMA from before the reset, and discard the host's pending
-   COMMIT, ABORT and RELEASE commands from before it. Every command without a
-   response is lost, and every READ without its second response has failed.
+#. Stop all host DMA into the cache from before the reset, and discard the
+   host's pending COMMIT, ABORT and RELEASE commands from before it. Every
+   command without a response is lost, every READ without its second response
+   has failed, and the host sends no RELEASE for its holds. The recovery pass
+   must not start before the DMA has stopped, because a DMA that lands after
+   the pass leaves uncommitted data in a dirty line, which the next destage
+   sends to both copies.
 #. Write the configuration again as in bring-up.
 #. Set CTRL.recover and wait for STATUS.walker busy to fall. The pass clears
    every fill pending and read hold and replays every line with a copy

@@ -10,7 +10,7 @@ register, and the outcome wherever two requests meet on one address or
 resource. The behaviour behind it is given in the melkweg_wc Specification.
 
 The top module is ``melkweg_wc`` with one parameter, NUM_DRIVES (8 to 24,
-default 16). Drive numbers are 5 bits wide and lie below NUM_DRIVES.
+default 12). Drive numbers are 5 bits wide and must lie below NUM_DRIVES.
 
 Ports
 =====
@@ -219,7 +219,8 @@ reason STALL                                  ERROR and READ_ERROR
 A READ is followed by a second response exactly when its cache sector mask is
 not equal to the requested sectors. A READ admitted with reason 1 hit and
 took a read hold. The host must send RELEASE after its DMA for every such
-READ, and for no other.
+READ, and for no other. The hold stays when the second response is
+READ_ERROR, so the RELEASE is due then too.
 
 Command outcomes
 ----------------
@@ -329,7 +330,9 @@ status    name     meaning
 A completion echoes the command's slot and epoch. For a read slot, OK gives
 READ_DONE and ERROR or ABORTED gives READ_ERROR with reason 7. The effect of a
 completion for a destage slot is given in the melkweg_wc Specification,
-section Destage.
+section Destage. Each drive's completions must arrive in the order in which
+the drive produced them, and its RESET after all of them (melkweg_wc
+Integration Notes, section Drive back end).
 
 DDR reads
 =========
@@ -347,8 +350,9 @@ ARBURST    1 (INCR)
 
 There is no ID, lock, cache, protection, QoS or region signal, and the read
 data must return in order. At most two bursts are outstanding. A burst is
-issued only when its staging space is free, so ddr_rready is low only while
-the core is in reset. An RRESP other than OKAY on any beat aborts the destage
+issued only when its staging space is free, so ddr_rready is high whenever
+the core is out of reset. A beat with no burst outstanding is a protocol
+error of the slave. An RRESP other than OKAY on any beat aborts the destage
 of that line, and the remaining beats of its bursts are taken and discarded.
 
 AXI4-Lite and registers
@@ -357,11 +361,14 @@ AXI4-Lite and registers
 The slave takes the write address and data in either order. The register
 file on core_clk serves a request once its address (and for a write, its data)
 is held, and the response follows at a later lite_clk edge. Bytes are written
-as strobed. A write to a read-only register or bit is ignored with OKAY. An access to an address that is not mapped or not aligned
+as strobed. A write to a read-only register or bit is ignored with OKAY. An
+access to an address that is not mapped or not aligned
 to 4 bytes, or to MEMBER, DRIVE_COMMANDS or DRIVE_DEPTH with an index of
 NUM_DRIVES or more, gets SLVERR with read data 0. Unused bits read 0. Counters
-are 32 bits wide, wrap, and are cleared by a core reset. COMMANDS always
-equals ADMITS + STALLS + ERRORS.
+are 32 bits wide, wrap, and are cleared by a core reset. A counter counts its
+event one or two core cycles after it, and DRIVE_DEPTH follows an allocation
+one cycle later. COMMANDS always equals ADMITS + STALLS + ERRORS.
+DRIVE_RESETS counts a RESET when its walk starts.
 
 The AXI4-Lite timing refers to lite_clk, which the block derives from core_clk
 and lite_phase. lite_phase must be high in exactly every other core cycle.
@@ -403,7 +410,8 @@ CTRL  field       access  meaning
 ===== =========== ======= ================================================================
 
 A start bit is ignored while the walker is busy. Only one start bit may be
-written at a time.
+written at a time. If several are written, clear wins over recover and
+recover over window go.
 
 ======= =================== ==================================================================
 STATUS  field               meaning
@@ -453,20 +461,24 @@ One drive queue
 ---------------
 
 Slots are allocated only at the W edge of a pipeline slot (every second
-cycle), one per edge, and each takes the lowest free slot of the drive. A READ
-allocates at the W edge of its own slot, on a drive whose room it reserved in
-D. A destage allocation takes a W edge whose slot does not allocate, and waits
-while the drive has no free slot or is blocked. A READ that was granted room
-therefore always gets its slot, and a destage never takes a reserved slot.
+cycle), one per edge, and each takes the lowest free slot of the drive at the
+start of the W cycle. A READ allocates at the W edge of its own slot, on a
+drive whose room it reserved in D. A destage allocation takes a W edge whose
+slot does not allocate, and waits while the drive has no free slot or is
+blocked. A READ that was granted room therefore always gets its slot, and a
+destage never takes a reserved slot. The allocation reaches the slot state at
+the edge after W, and its READ command reaches egress one cycle after W.
 
 One slot
 --------
 
-cpl_ready is low while a drive-reset walk runs, so no completion is taken
-during a walk. The walk frees every slot of the drive, and none of them is
-allocated again before the drive's RESET_ACK has been sent. A completion for a
-free slot, or with an epoch other than the slot's, is dropped and counted in
-DROPPED, and has no other effect.
+cpl_ready is low from the start of a drive-reset walk until its RESET_ACK has
+entered the egress queue, so no completion is taken in that time. The walk
+frees every slot of the drive, and none of them is allocated again before the
+drive's RESET_ACK has been sent. A completion for a free slot, or with an
+epoch other than the slot's, is dropped and counted in DROPPED, and has no
+other effect. A completion whose slot is freed and allocated again at the
+edge where the completion looks it up is dropped as one for a free slot.
 
 Responses
 ---------
@@ -482,10 +494,13 @@ Drive reset
 
 On a RESET completion for drive d the block blocks d, answers every read slot
 of d with READ_ERROR reason 6, marks every destage entry with a slot on d for
-replay, and frees the slots. When egress has taken every earlier command for
-d, the block sends RESET_ACK for d exactly once and unblocks d. While
-d is blocked a READ whose pair includes d can only go to the other drive, and
-stalls with reason 5 when that has no room.
+replay, and frees the slots. When egress has taken every earlier command and
+data beat for d, the block sends RESET_ACK for d and unblocks d. Every RESET
+taken gets exactly one RESET_ACK, in order. A second RESET for d waits until
+the first RESET_ACK has entered the egress queue and then starts its own
+walk. While d is blocked a READ whose pair includes d can only go to the other
+drive, and stalls with reason 5 when that has no room. An entry that a DDR
+read error has aborted ends without a replay even when it is also marked.
 
 Configuration
 -------------
@@ -501,14 +516,17 @@ Resets at the ports
 
 No port accepts a transfer while the logic behind it is in reset. Readies
 and valids fall as soon as the reset input is asserted, without waiting for a
-clock edge. After the reset input rises, a port with no other condition
-accepts a transfer no later than the eighth rising edge of its clock.
+clock edge, and rise only together with the synchronous reset of the logic
+behind them. After the reset input rises, a port with no other condition
+accepts a transfer no later than the eighth rising edge of its clock (the
+design raises its ready at the third).
 
 ============ ============================================================================
 reset        outcome at the ports
 ============ ============================================================================
 core_rst_n   cmd_ready, cpl_ready, ddr_rready, ddr_arvalid, rsp_valid, egr_valid,
-             lite_awready, lite_wready and lite_arready fall. A transfer that was offered
+             egr_data_valid, egr_cmd_valid, lite_awready, lite_wready and
+             lite_arready fall. A transfer that was offered
              and not taken is withdrawn, and commands and responses in progress are lost.
              An AXI4-Lite transaction accepted before the reset still gets a response,
              since lite_bvalid and lite_rvalid keep their handshake. If it is served
@@ -531,7 +549,9 @@ A core reset leaves fills that the host may still complete. The pass after
 the reset clears every fill-pending bit, so a COMMIT for such a fill gets ERROR
 3 (or ERROR 5 after a CLEAR pass), and the host must issue its WRITE again.
 The block cannot tell a COMMIT sent before the reset from one for a new fill of
-the same line. Firmware must therefore set CTRL.enable only after all host DMA
-from before the reset has stopped and the host's pending COMMIT, ABORT and
-RELEASE commands from before the reset have been discarded. Otherwise a stale
-COMMIT could mark sectors dirty in a line that a new WRITE has reserved.
+the same line. Firmware must therefore start the recovery pass only after all
+host DMA into the cache from before the reset has stopped, and set
+CTRL.enable only after the host's pending COMMIT, ABORT and RELEASE commands
+from before the reset have been discarded. Otherwise a late DMA could leave
+uncommitted data in a dirty line, or a stale COMMIT could mark sectors dirty
+in a line that a new WRITE has reserved. The block does not check this rule.

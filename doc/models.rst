@@ -1,5 +1,6 @@
-Protocol models
-===============
+===========================
+melkweg_wc Protocol Models
+===========================
 
 The map protocol of melkweg_wc is checked by two Murphi models, run with
 Rumur. The message model covers the messages between the host, the lookup
@@ -337,51 +338,61 @@ Testbench cases
 ---------------
 
 Each counterexample is a testbench case. The cases are listed below with the
-model run that they come from.
+model run that they come from and the bench run that covers them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 20 58
+   :widths: 20 16 44 20
 
    * - testbench case
      - from
      - sequence and check
+     - bench run
    * - drive_reset_twice
      - reset_count
      - Destage a line, then report RESET twice for copy B's drive before the
        back end takes the first RESET_ACK. Exactly two RESET_ACKs follow in
        order, the line is replayed, both copies hold the data and no
        completion is dropped.
+     - none, the bench's back end keeps one discard flag for each drive
    * - stale_completion
      - reorder_reads, reorder_epoch
      - Deliver a READ's OK and a destage's ABORTED after their drive's RESET.
        Both are dropped and counted, the READ gets READ_ERROR, and the next
        claim of the line uses the next epoch.
+     - drive_reset, in part (a completion with a stale epoch after a RESET and
+       one for a free slot)
    * - replay_waits_for_copy
      - replay_early
      - Reset copy B's drive while copy A's WRITE is held. No WRITE for the line
        leaves until copy A completes, and the replay then carries the next
        epoch to both drives.
+     - drive_reset
    * - reset_ack_before_allocation
      - allocate_early
      - Reset a drive while a destage waits for a slot on it. RESET_ACK leaves
        before any new command for that drive, and no data beat leaves for a
        slot whose WRITE was not sent after RESET_ACK.
+     - drive_reset, in part (all entries busy and reads queued at the reset)
    * - core_reset_landed_write
      - recovery_early
      - Core reset after a WRITE's DMA has landed on a dirty line but before
        COMMIT. After the recovery pass and enable, COMMIT gets ERROR and the
        replay sends the cache line as it was at the pass.
+     - core_reset, in part (COMMIT gets ERROR 3, in-flight destage replayed)
    * - shared_inflight_word
      - flight_by_set
      - Claim a line in set 0 and, in the next slot, change a way of set 512.
        Both sets keep their own in-flight bits.
+     - commands (sets 100 and 612)
    * - same_set_next_slot
      - no_forwarding, every_cycle
      - WRITE then COMMIT, and COMMIT then READ, to one set in consecutive
        slots. Each command sees the state left by the one before.
+     - commands
    * - retry_storm
      - host_first
      - Retry a WRITE that stalls on a copy outstanding at every slot while
        both copies complete. The update slot is granted at the first slot
        after it is requested and the WRITE is then admitted.
+     - retry

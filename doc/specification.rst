@@ -9,10 +9,12 @@ melkweg_wc is the mirrored write-cache engine of a 16-drive RAID-on-chip
 controller. It keeps the metadata of a 256 MiB write cache whose data lies in
 DDR, admits host commands against it, destages dirty lines to both members of a
 RAID-10 or RAID-1E mirror, picks a copy for each read miss, and carries the
-576-bit host fabric bus across the block. It is one flat level in ASAP7, built
-from RVT and LVT cells and 16 SRAM macros, and closes at 900 MHz at SS (0.63 V,
-100 C). Ports, encodings and registers are given in the melkweg_wc Interface
-document, and the system's duties in the melkweg_wc Integration Notes.
+576-bit host fabric bus across the block. It tracks 12 of the controller's
+drives (NUM_DRIVES), which bounds the largest array that it serves. It is one
+flat level in ASAP7, built from RVT and LVT cells and 16 SRAM macros, and
+closes at 900 MHz at SS (0.63 V, 100 C). Ports, encodings and registers are
+given in the melkweg_wc Interface document, and the system's duties in the
+melkweg_wc Integration Notes.
 
 Cache geometry
 --------------
@@ -60,12 +62,17 @@ stripe 1 on member 2 in row 0 and member 0 in row 1, and stripe 2 on members 1
 and 2 in row 1. An odd count in RAID-10 mode is a configuration error that is
 flagged in STATUS, and the mapper still computes with it.
 
-The modulo and division by n are pipelined in the stripe mapper. One instance
-works on the ingress register, so the member pair is ready at the D stage of
-the command's slot. A second instance serves the destage engine.
+One stripe mapper serves both the host path and the destage engine. Its input
+is selected by the slot phase: the host's ingress register in the cycles that
+end at a grant edge, and the destage engine's stripe in the cycles that end at
+a W edge. It is pipelined without reset or enable. The drives of the pair leave
+it two registers after its input and the rows three registers after it.
+Settings that depend only on the member count are registered inside, so they
+follow a new count one cycle later, and the count must be written while
+CTRL.enable is 0.
 
-Units
------
+Units and size
+--------------
 
 .. list-table::
    :header-rows: 1
@@ -73,13 +80,13 @@ Units
    * - module
      - job
      - memories
-     - cells, estimate
+     - planned cells
    * - cmd_ingress
      - skid buffer, descriptor decode
      -
      - 1,000
    * - stripe_mapper
-     - stripe, set and tag, member pair and rows (two instances)
+     - member pair and rows, one instance shared by host and destage
      -
      - 4,000
    * - lookup_pipeline
@@ -120,18 +127,45 @@ Units
      - two 576-bit register stages
      -
      - 2,500
-   * - clocking
+   * - clocking_unit
      - lite clock gate and divider, reset synchronizers
      -
      - 100
 
 The clock tree, hold buffers (about five on each of the 1,632 macro data,
-address and control inputs), fabric repeaters and repair add about 12,000 to
-14,000 cells, for about 50,000 as placed. The number of drives tracked
-(NUM_DRIVES, 8 to 24, planned 16) is the size lever. It scales the per-drive
-state, the member table and the queue macros (one per 8 drives), and leaves the
-throughput unchanged. It is set after the first placement with clock tree and
-hold repair, from the count that comes nearest 50,000.
+address and control inputs), fabric repeaters and repair were planned at
+12,000 to 14,000 cells, for about 50,000 cells as placed.
+
+The number of drives tracked (NUM_DRIVES, 8 to 24) is the size lever. It
+scales the per-drive state (depths, free maps, last positions, blocks and
+command counters), the member table and the queue macros (one for every 8
+drives), and nothing else. Throughput does not depend on it. Cells are counted
+at the first synthesis and again at the first placement with clock tree and
+hold repair, and NUM_DRIVES is then set to the value that comes nearest 50,000
+as placed. The size estimate is then corrected to the count at that value,
+and no logic is added or removed to meet the figure.
+
+The first count, at 16 drives, gave about 700 synthesized cells a drive and
+set the lever to 8. One stripe mapper then replaced the two planned
+instances, and the count at 8 drives showed about 800 placed cells a drive,
+so NUM_DRIVES is 12. The figures below come from the flow's runs. Those at 12
+drives are entered from the main run.
+
+================================= ============== ============== ==============
+cells                             16 drives      8 drives       12 drives
+================================= ============== ============== ==============
+synthesized, macros included      48,932         34,320         from the main
+                                                                run
+placed, without taps              63,346         40,146         from the main
+                                                                run
+with clock tree and hold repair   71,657         47,154         from the main
+                                                                run
+macros                            16             15             16
+================================= ============== ============== ==============
+
+The count at 16 drives is from the first synthesis and placement and a trial
+clock tree, with two stripe mappers. The count at 8 drives is from a run with
+one mapper, in which the last row also includes a bounded setup repair.
 
 Normal operation
 ================
@@ -167,16 +201,16 @@ update is a read-modify-write of the whole word.
 Lookup pipeline
 ---------------
 
-Every map access is a slot of the lookup pipeline: host commands, completion
+Every map access is a slot of the lookup pipeline: host commands, destage
 updates, destage claims and walker steps. One slot is issued every two
 cycles. Reads are sampled on the grant edge A and writes on edge A + 3, which
 has the other parity, so no single-port macro reads and writes in one cycle.
 
-The arbiter grants completion updates first and destage claims second. The
-walker and the host share the rest, and the walker gets at least one slot in
-four while commands wait. A host retrying a stalled WRITE therefore cannot
-starve the update that ends the stall. A host command is granted only when the
-response queue has room for every response still due.
+The arbiter grants updates first and destage claims second. The walker and
+the host share the rest, and the walker gets at least one slot in four while
+commands wait. A host retrying a stalled WRITE therefore cannot starve the
+update that ends the stall. A host command is granted only when the response
+queue has room for every response still due.
 
 Edges are counted from the edge that accepts the command (edge 0).
 
@@ -185,19 +219,19 @@ edge  stage  work
 ===== ====== ======================================================================
 0     I      descriptor taken into the ingress register and decoded
 1, 2  A      slot granted, set address sampled by the tag, dirty and in-flight
-             macros
+             macros, host stripe taken by the mapper
 A+1   C      macro outputs taken with forwarding, 4-way compare, hit way, victim,
-             LRU dirty way, member pair ready
+             LRU dirty way, drives of the pair registered
 A+2   D      decision and new words registered, queue room of the pair checked
-             and reserved
-A+3   W      words written, response registered, copy chosen by distance, drive
-             slot allocated
+             and reserved, the pair's last positions registered, rows registered
+A+3   W      words written, response registered, copy chosen, drive slot and
+             READ command registered
+A+4          slot state, slot record and last position updated, READ command
+             queued for egress
 ===== ====== ======================================================================
 
-The grant edge is 1 or 2, depending on the slot phase at acceptance. The
-member indices and drives leave the mapper two registers after the ingress
-register, at edge 2, in time for D at edge 3 or 4. The rows leave it at edge 3,
-in time for W.
+The grant edge is 1 or 2, depending on the slot phase at acceptance. A READ
+command therefore reaches egress one cycle after the W edge of its slot.
 
 Forwarding
 ~~~~~~~~~~
@@ -217,42 +251,45 @@ Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
 rsp_valid rises after edge A + 3, which is 4 or 5 cycles after acceptance
-without contention. The limit is 6 cycles port to port, so 1 cycle remains in
-the worse phase. The modulo by the member count is kept to two stages for this
-reason. The D stage only checks and reserves queue room, and the choice by
-distance (two 40-bit differences) is left to W.
+without contention. The limit is 6 cycles port to port. The mapper's drives
+are ready for the room check at D and its rows for the drive command at W, so
+the mapping adds no cycle.
 
 A slot every two cycles gives one lookup every two cycles with the ingress
-saturated, internal slots included.
+saturated, internal slots included. The figures are printed as FIGURE lines by
+the testbench's workload run.
 
-=============== ======================================================= =======
-figure          measured as                                             limit
-=============== ======================================================= =======
-lookup_cycles   cycles per slot over a window with the ingress          2.0
+=============== ================================================ ======= ==========
+figure          measured as                                      limit   measured
+=============== ================================================ ======= ==========
+lookup_cycles   cycles per slot over a window with the ingress   2.0     2.0
                 saturated, host and internal slots counted
-admit_latency   largest count of edges from acceptance to the edge that   6
-                raises rsp_valid, both slot phases, no contention
-destage_cycles  egress cycles per fully dirty line, lines back to back  4,096
-fabric_latency  fab_clk cycles from fab_in to fab_out                   2
-=============== ======================================================= =======
-
-The testbench prints each as a FIGURE line from its workload run.
+admit_latency   largest count of edges from acceptance to the    6       5
+                edge that raises rsp_valid, both slot phases,
+                no contention
+destage_cycles  egress cycles per fully dirty line, lines back   4,096   4,096
+                to back
+fabric_latency  fab_clk cycles from fab_in to fab_out            2       2
+=============== ================================================ ======= ==========
 
 Destage
 -------
 
 A destage claims a line and one of 8 entries in a pipeline slot. The claim
-sets both outstanding bits and advances the line's 2-bit epoch. The destage
-mapper gives both drives and rows, and one slot is allocated on each drive.
-The two WRITE commands carry the row, the mask of dirty sectors, the slot and
-the epoch, and each goes out before its first data beat.
+sets both outstanding bits and advances the line's 2-bit epoch. The claim's
+stripe goes through the shared mapper at the next W edge, and the entry takes
+both drives and rows from it. One slot is allocated on each drive, at a W
+edge whose own slot allocates nothing. The two WRITE commands carry the row,
+the mask of dirty sectors, the slot and the epoch, and each goes out before its
+first data beat.
 
 Only the dirty sectors are fetched, each as one aligned AXI4 burst of 4 KiB
 (ARLEN 127, 32-byte beats), so no burst crosses a 4 KiB boundary. Two 256x128
 macros side by side form one 256-bit staging bank of 256 beats, which holds
 two sectors. There are two banks. A full bank is sent to copy A and then to
 copy B, which takes 512 egress cycles, while the other bank fills with two
-bursts in flight.
+bursts in flight. A burst is issued only when its staging space is free, so
+every returning beat can be taken.
 
 A fully dirty line has 8 banks, so it takes 8 x 512 = 16 x 256 = 4,096 egress
 cycles. A partly dirty line takes 256 cycles per dirty sector. Each fill of
@@ -265,10 +302,11 @@ A drive command travels on the same egress beat as a data beat, in fields of
 its own. Read misses issued during a destage therefore take no data cycle.
 
 A destage ends when the newest slot of each copy has completed with the line's
-epoch. If both completed OK, an update slot clears the outstanding bits and
-the dirty word, the entry is freed and the destage is counted. If either
-completed with ERROR or ABORTED, the update clears the outstanding bits only
-and the line stays dirty.
+epoch. One update slot then clears both outstanding bits, and the entry is
+freed at that slot, so a line has outstanding bits exactly while it has an
+entry. If both copies completed OK, the update also clears the dirty word and
+the destage is counted. If either completed with ERROR or ABORTED, the line
+stays dirty.
 
 Destage requests come from a STALL for lack of a way (the set's least recently
 used dirty way that can be claimed) and from FLUSH. A queue of 4 holds them,
@@ -282,7 +320,8 @@ Read balancer
 
 A READ that needs a drive can go to either copy. D checks that at least one
 of the pair's drives has room (a free slot, no drive reset in progress, and
-space in the egress queue for its command) and reserves it. W then picks the copy by these rules, in order:
+space in the egress queue for its command) and reserves it. W then picks the
+copy by these rules, in order:
 
 #. the only drive of the pair with room,
 #. the drive with fewer used slots,
@@ -293,38 +332,63 @@ A drive's last position is the drive LBA of the first sector of the latest
 READ or WRITE command allocated to it (row x 16 + lowest set bit of the mask).
 When neither drive has room the READ stalls.
 
+The pair's last positions are registered in D, with the position taken at the
+previous W edge included. The rows arrive only in W, so the distance rule is
+made by one compare of twice the command's position against the sum of the
+two last positions, which gives the same choice as comparing the two
+distances. The slot that W picks is the lowest free slot of the chosen drive
+at the start of the W cycle. The allocation is registered at the W edge and
+applied to the free map, depth, slot record and last position at the next
+edge, and room checked in between counts it as taken.
+
 In-flight state and replay
 ==========================
 
 Each entry records, for each copy, the drive and slot of every command it has
 issued for the line. A copy's outstanding bit clears only when that copy's
 newest slot completes with the line's epoch. The line stays in flight until
-every older slot for it has completed or been aborted. Completions may arrive
-in any order. A completion for a free slot, or with an epoch that is not the
-slot's, is dropped and counted.
+every older slot for it has completed or been aborted. A completion for a free
+slot, or with an epoch that is not the slot's, is dropped and counted.
 
 A replay re-arms the same entry. An entry marked for replay waits until it has
 no live slot, claims the line again with a new epoch, and sends the whole dirty
-line to both copies in new slots. A WRITE to the line keeps stalling until the
-replay has landed. The 2-bit epoch is wide enough under repeated replays
-because no older slot is still live when the entry claims again. The message
-model checks this (Protocol Models document).
+line to both copies in new slots. A copy that was not yet sent when the replay
+starts is sent with the new epoch. A WRITE to the line keeps stalling until the
+replay has landed.
+
+Drives may complete their commands in any order, but each drive's completions
+must reach ``cpl_`` in the order in which the drive produced them, and a RESET
+must follow every completion that the drive sent before it. The message model
+shows that no epoch width is enough without this rule: a completion that
+passes its drive's RESET lands in a freed and possibly reused slot, and DDR
+read errors end claims without any drive traffic, so the epoch can wrap any
+number of times between the two events. Under the rule the epoch never decides
+the outcome of a completion, and the model also passes with the epoch removed.
+The 2-bit epoch is kept as a check of the back end, and a nonzero DROPPED count
+shows that the back end has broken the rule.
 
 Drive reset
 -----------
 
 A drive reports a reset on ``cpl_`` with status RESET. The drive is blocked at
 once, so no slot is allocated on it, and the completion unit walks its 32
-slots with cpl_ready low. A read slot gets a READ_ERROR response (reason drive
-reset). A destage slot is removed from its entry, and the entry is marked for
-replay. The walk covers every slot allocated to the drive before the drive was
-blocked, including one whose room was reserved in D.
+slots. A read slot gets a READ_ERROR response (reason drive reset). A destage
+slot is removed from its entry, and the entry is marked for replay. The walk
+starts two cycles after the block, so it also covers a read whose room was
+reserved in D and whose slot was allocated at the W edge after the block.
 
-When egress has taken every older command for the drive, the block sends
-RESET_ACK for it on egress and unblocks it. The back end discards every command
-for the drive between its RESET and that RESET_ACK, so a command allocated
-before the RESET_ACK would never complete. Allocation therefore stays blocked
-until RESET_ACK has been sent.
+When egress has taken every older command and data beat for the drive, the
+block sends RESET_ACK for it on egress and unblocks it. The back end discards
+every command for the drive between its RESET and that RESET_ACK, so a command
+allocated before the RESET_ACK would never complete. Allocation therefore stays
+blocked until RESET_ACK has been sent.
+
+cpl_ready is low from the start of a walk until its RESET_ACK has entered the
+egress queue. A second RESET for the same drive waits in the completion input
+queue or at the port and starts its own walk after the first RESET_ACK. The
+block sends exactly one RESET_ACK for every RESET that it takes, in order, so
+the back end must count RESETs against RESET_ACKs for each drive and discard
+until the two are equal.
 
 DDR read errors
 ---------------
@@ -336,7 +400,18 @@ its slots and the line's outstanding bits until each live slot has completed
 with any status. An update slot then clears the outstanding bits, the line
 stays dirty, the entry is freed and READ_ERRORS is counted. Freeing the slots
 earlier would let a late completion of the aborted command be taken for a new
-command in the same slot.
+command in the same slot. An aborted entry ends without a replay even when a
+drive reset has also marked it, and a later destage request writes the line.
+
+Read holds and host data
+------------------------
+
+A read hold survives a READ_ERROR, and the host drops it with RELEASE as after
+READ_DONE. A host DMA that fails (ABORT) or is cut off by a core reset may
+already have written the cache line. When those sectors were dirty, the data
+written is destaged as the line's data, and the host must write the sectors
+again. A WRITE that a drive completes with ERROR or ABORTED is taken to have
+written nothing to its media.
 
 Resets
 ======
@@ -344,11 +419,14 @@ Resets
 Each reset input is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. A third flop after the synchronizer (rst_n_q)
 is both asserted and released on a clock edge and drives every synchronous
-reset of the domain. The synchronizer's asynchronously asserted output gates
-only port readies and valids, after their registers. A ready flop with a
-synchronous reset would otherwise still accept a transfer at the first edge
-after assertion. No other flop has an asynchronous reset, because no ASAP7 scan
-flop has one.
+reset of the domain. Port readies and valids are gated after their registers
+by a signal that falls asynchronously with the synchronizer and rises together
+with rst_n_q. A ready flop with a synchronous reset would otherwise still
+accept a transfer at the first edge after assertion, and a gate released
+before rst_n_q would accept one at the edge that still resets the logic behind
+the port. A port with no other condition raises its ready at the third edge of
+its clock after the reset input rises. No other flop has an asynchronous reset, because
+no ASAP7 scan flop has one.
 
 No port accepts a transfer while the logic behind it is in reset. The
 outcome of a reset that meets a transfer is given in the melkweg_wc Interface
@@ -372,7 +450,14 @@ firmware has written the configuration, run a CLEAR or RECOVER pass and set
 CTRL.enable. A RECOVER pass clears every fill-pending bit and read hold and
 asks for a replay of every line with an outstanding bit. A COMMIT for a fill
 that the pass cleared gets ERROR, and the host issues its WRITE again. The
-bring-up sequence is in the melkweg_wc Integration Notes.
+host abandons its reads and holds from before the reset and sends no RELEASE
+for them.
+
+Firmware starts the recovery pass only after every host DMA into the cache has
+stopped. A DMA admitted before the reset that lands after the pass would leave
+dirty data that was never committed, and the next destage would send it to
+both copies. The hardware cannot check this rule. The bring-up and recovery
+sequences are in the melkweg_wc Integration Notes.
 
 While core_rst_n is asserted the AXI4-Lite port accepts nothing, and lite_clk
 keeps running. Its handshake and response registers are reset by lite_rst_n
@@ -399,8 +484,8 @@ are tied off until insertion.
 chain figure        value
 =================== ================================================
 fabric chain length 384
-core chain length   not yet measured (from the scan report at RTL
-                    freeze)
+core chain length   from the main run's scan report at 12 drives
+                    (426 and 427 in the run at 8 drives)
 =================== ================================================
 
 Clocks
@@ -427,11 +512,13 @@ lite_phase low.
 Only the AXI4-Lite interface registers run on lite_clk. The register file runs
 on core_clk and serves a request in the core cycle after a lite edge, so every
 crossing between core and lite is a path of one core period within one tree.
+The 60 ps uncertainty also applies to paths from lite_clk to core_clk.
 
 fab_clk is asynchronous to both and clocks only the fabric stages and their
-reset synchronizer. Nothing crosses between fab_clk and the other clocks. The
-fabric bus enters on the west edge and leaves on the east edge through exactly
-two registers, because both neighbours count on that latency.
+reset synchronizer. Nothing crosses between fab_clk and the other clocks, so
+no clock group is declared. The fabric bus enters on the west edge and leaves
+on the east edge through exactly two registers, because both neighbours count
+on that latency.
 
 Memories
 ========
@@ -449,9 +536,10 @@ fakeram_256x64    2     drive queue slot records      macro drive div 8,
                                                       row {drive mod 8, slot}
 ================= ===== ============================= ==================================
 
-Each macro sits behind a wrapper (sram_256x128, sram_256x64, sram_256x32).
-The output is registered, so a read sampled at an edge is taken in the next
-cycle and never later.
+With 12 drives the second queue macro holds drives 8 to 11 in its lower 128
+rows. Each macro sits behind a wrapper (sram_256x128, sram_256x64,
+sram_256x32). The output is registered, so a read sampled at an edge is taken
+in the next cycle and never later.
 
 Word layouts
 ------------
@@ -508,25 +596,26 @@ item                                        area
 8 x fakeram_256x128, 16.72 x 84 um          11,236 um2
 6 x fakeram_256x64, 16.72 x 42 um           4,213 um2
 2 x fakeram7_256x32, 8.36 x 42 um           702 um2
-macros                                      16,150 um2
-standard cells after scan, tree and repair  about 7,000 um2 (estimate)
-standard cells, synthesized                 not yet measured (entered
-                                            at RTL freeze)
+macros                                      16,152 um2
+standard cells after the scan swap          from the main run at 12
+                                            drives (5,133 um2 at 8
+                                            drives)
 =========================================== ===========================
 
-The outline is a 2:1 rectangle, long side east-west, at a starting
-utilization of 52%. The core area is (16,150 um2 + cell area) / 0.52, and the
-width is the square root of twice that. With the estimate this gives about
-44,500 um2, or about 298 x 149 um, planned as 300 x 150 um. The final outline
-is fixed at RTL freeze from the synthesized cell area, rounded up to whole
-rows (0.27 um) and sites (0.054 um).
+The outline is a 2:1 rectangle, long side east-west, fixed at RTL freeze from
+the synthesized design. The core area is the macro area plus the standard
+cell area after the scan swap, divided by the starting utilization of 52%.
+The die is the 2:1 rectangle around a core inset of 1.08 um. Rows are then
+added until the top of the core lies on the 0.048 um M4 pitch, because the
+north macros are flush with the core edge and their M4 pins must sit on
+tracks, so the utilization starts at 51% to 52%.
 
 =================== =========================================
 final figure        value
 =================== =========================================
-core width          not yet fixed (RTL freeze)
-core height         not yet fixed (RTL freeze)
-utilization         not yet measured (first placement)
+core width          from the main run (285.12 um at 8 drives)
+core height         from the main run (141.48 um at 8 drives)
+utilization         from the main run (51.0% at 8 drives)
 =================== =========================================
 
 Regions
@@ -538,85 +627,95 @@ region  width      logic                              macros
 west    about      fabric stage 1 at the west edge,   tags along the north edge, dirty and
         125 um     ingress, lookup pipeline, walker   in-flight banks along the south edge
                    in the band between the rows
-middle  about      stripe mappers, lite_regs under    none
-        80 um      the north pins, destage control,
+middle  the rest   stripe mapper, lite_regs under     none
+                   the north pins, destage control,
                    balancer
 east    about      egress, completions, queues,       queues in the north-east, staging in
         95 um      fabric stage 2 at the east edge    the south-east over the ddr pins
 ======= ========== ================================== ====================================
 
-The tag row (84 um) and the dirty row (42 um) leave 24 um of the 150 um
-height. With 2 um halos this is a band of 20 um for the lookup pipeline, whose
-cells take about 900 um2, or about 40% of the band over the west region. The
-east region stacks staging (84 um) and queues (42 um) the same way.
+The tag row (84 um) and the dirty row (42 um) take 126 um of the core height,
+and the lookup pipeline sits in the band that remains (15.5 um in the run at
+8 drives). The east region stacks staging (84 um) and queues (42 um) the same
+way. Columns 12 um wide along the west and east core edges hold the two
+fabric stages, each flop in the row nearest its bit's pins.
 
 Channels
 --------
 
 The fakeram pins sit on one vertical edge, on M4. Macros therefore go in
 mirrored pairs around a shared channel, flush with the north or south core
-edge and kept clear of the west and east edges for the fabric columns. Each
-channel holds the pin access and about five hold buffers per macro input.
-Signals leave a channel over the macros on M5 and M7, which the macros do not
-block.
+edge and kept clear of the fabric columns. Each channel holds the pin access
+and about five hold buffers per macro input. Signals leave a channel over the
+macros on M5 and M7, which the macros do not block.
+
+A channel is two halos of 1.0 um plus the area of five BUFx2 buffers
+(0.0729 um2) for each input of the two macros, spread over 35% of the macro
+height. It is at least 6 um wide. The halo is also a hard placement blockage.
 
 ================== ============== ================== ===============
 pair               macro inputs   hold buffers       channel width
 ================== ============== ================== ===============
-two 256x128        2 x 138        1,380 (80 um2)     8 um
-two 256x64         2 x 74         740 (43 um2)       6 um
-two 256x32         2 x 42         420 (25 um2)       5 um
+two 256x128        2 x 138        1,380              6.05 um
+two 256x64         2 x 74         740                6.05 um
+two 256x32         2 x 42         420                6.05 um
 ================== ============== ================== ===============
 
-Hold buffer area is counted with HB1xp67 (0.058 um2), and at 50% density it
-takes at most 2 um of a channel. The south row of the west region is then
-66.9 + 16.7 um of macros, 17 um of channels, a fabric column of 10 um and
-halos, about 115 um against the 125 um region. The staging row in the east is
-66.9 um of macros, 16 um of channels and a 10 um fabric column, about 95 um.
+For the widest case, two 256x128 macros need 2.0 + 5 x 276 x 0.0729 /
+(84 x 0.35) = 5.4 um, so the 6 um minimum sets every channel.
 
 Pins
 ----
 
-Pins on the west and east edges use M4 (pitch 0.048 um), so an edge of 150 um
-has about 3,100 tracks. Pins on the north and south edges use M5 (pitch
-0.048 um), about 6,200 tracks.
+Pins on the west and east edges use M4 (pitch 0.048 um), so an edge of about
+145 um has about 3,000 tracks. Pins on the north and south edges use M5 (pitch
+0.048 um), about 6,000 tracks.
 
 ====== ==================================== ===== ============
 edge   port groups                          pins  track use
 ====== ==================================== ===== ============
-west   cmd, rsp, fab_in                     772   25%
-east   egr, cpl, fab_out                    930   30%
+west   cmd, rsp, fab_in                     772   26%
+east   egr, cpl, fab_out                    930   31%
 south  ddr                                  308   5%
 north  lite, lite_phase, clocks, resets,    145   2%
        scan
 ====== ==================================== ===== ============
 
-fab_in[i] and fab_out[i] are at the same height, spread over the whole edge
-(about 0.26 um apart), so each bit runs straight across. Pin order and sides
-are listed in the melkweg_wc Integration Notes.
+fab_in[i] and fab_out[i] are at the same height on every fifth M4 track
+(0.24 um apart), so each bit runs straight across and the bus spans 92% of the
+edge. The other west and east pins take the free tracks nearest the band
+between the macro rows. Pin order and sides are listed in the melkweg_wc
+Integration Notes.
 
 Layers
 ------
 
 Signals use M1 to M7, and M8 and M9 carry power only. Over the macros only M6
 runs east-west (the macros block M1 to M4, and M5 and M7 are vertical). The
-fabric bus crosses the macros on M6, where its 576 bits take about 25% of the
-2,340 tracks of a 150 um edge, so M6 power straps are kept sparse over the
-macros. The fabric tree serves only
-the two fabric columns, about 280 um apart, and is balanced across them. One
-core tree serves flops and macro clock pins, with a branch for each cluster
-and the lite clock gate near the root. Registers at ports sit near their
-clock's mean arrival.
+fabric bus crosses the macros on M6, where its 576 bits take about a quarter of
+the tracks, so the M6 straps over the macros are kept to about 6% of them.
+The fabric tree serves only the two fabric columns and is balanced across
+them. One core tree serves flops and macro clock pins, with a branch for each
+cluster and the lite clock gate near the root. Registers at ports sit near
+their clock's mean arrival.
 
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh. The M9
-straps are the block's supply pins. The macros' M4 supply pins are joined by
-at least two M5 straps across each macro.
+=========== ========================= ==========================================
+layer       shape                     spacing
+=========== ========================= ==========================================
+M1, M2      rails 0.018 um            every row
+M5          straps 0.12 um            pairs at 10.8 um, two pairs over each
+                                      macro's M4 supply rails
+M6          straps 0.288 um           pairs at 10.8 um
+M8, M9      straps 1.6 um             pairs at 24 um, the M9 straps are the
+                                      block's supply pins
+=========== ========================= ==========================================
 
-Static IR drop is at most 2.5% per rail, 17.5 mV of the 0.70 V typical supply,
-measured from the M9 pins. For the analysis each macro counts at a fixed power.
+M7 has no straps and is left to signals. Static IR drop is at most 2.5% per
+rail, 17.5 mV of the 0.70 V typical supply, measured from the M9 pins. For the
+analysis each macro counts at a fixed power.
 
 ================= ===== ========== ==========
 macro             count each       total
@@ -632,8 +731,8 @@ workload run. The total is estimated at about 45 mW, or about 64 mA per rail.
 =================== =======================================
 IR figure           value
 =================== =======================================
-VDD drop            not yet measured (first routed run)
-VSS drop            not yet measured (first routed run)
+VDD drop            from the first routed run
+VSS drop            from the first routed run
 =================== =======================================
 
 Vt plan
@@ -650,41 +749,84 @@ Timing is signed at SS, TT and FF with 5% OCV. The SRAM macros have only a
 typical view and are derated by 10%, so every figure that rests on them is an
 estimate.
 
-Verification plan
-=================
+Verification
+============
 
-Two Murphi models check the map protocol before its RTL. The message model
-covers WRITE, COMMIT, ABORT, read holds, destage, completions in any order,
-drive reset, core reset, replay and the 2-bit epoch, with one line and two
-drives. The pipeline model covers the lookup pipeline cycle by cycle with its
-tables, slot arbiter and forwarding, with two sets that share an in-flight
-word. What each model leaves out is stated in the Protocol Models document.
-Each counterexample found becomes a testbench run. ``make model`` runs them,
-outside CI.
+Two Murphi models checked the map protocol before its RTL was written. The
+message model covers one line on two drives with its messages, and the
+pipeline model covers the lookup pipeline edge by edge for two sets that share
+an in-flight word. Their checks, findings and what they leave out are in the
+Protocol Models document. ``make model`` runs them, outside CI.
 
-The reference model is written in SystemVerilog from this specification and
-the melkweg_wc Interface document, and serves as the scoreboard of the
-self-checking top-level testbench, which is also written from these two
-documents and not from the RTL. Its workload run sustains traffic, prints the four
-FIGURE lines and gives the activity for power. Its other runs cover the cases
-in the Design Review document, each reset alone in mid-traffic and an access in
-the first cycle after each reset ends.
+The reference model is written in SystemVerilog from this
+specification and the melkweg_wc Interface document. It is the scoreboard of
+the self-checking top-level testbench, which is written from the same two
+documents and not from the RTL. Every run checks each immediate and second
+response, the AXI4 rules on ``ddr_`` (ARLEN 127, ARSIZE 5, INCR, no 4 KiB
+crossing, at most two bursts, stable AR, rready high out of reset), the
+AXI4-Lite rules, the data on both copies of every destaged line, and the
+fabric latency. Where a race between a host command and an internal slot
+leaves two outcomes correct, the reference accepts either, and each run prints
+how many responses were checked exactly.
+
+============= ===============================================================
+run           covers
+============= ===============================================================
+workload      sustained traffic and the four FIGURE lines, admit latency in
+              both slot phases, lookup rate with the ingress saturated, five
+              fully dirty lines back to back with read misses beside them
+commands      every opcode outcome and reason, LRU victim, back-to-back
+              commands to one set, sets 100 and 612 sharing an in-flight
+              word, hold count 3, four dirty ways without a victim, destage
+              of sector 3 alone and of sectors 0 and 15, read hold against
+              destage and reallocation
+mapping       RAID-10 with 6 members and RAID-1E with 5, shuffled member
+              table, balancer by depth, distance and primary, both queues of
+              a pair full
+drive_reset   drive reset with all 8 entries busy and reads queued, replay
+              waiting for the other copy's old command, completions with a
+              stale epoch and for a free slot
+ddr_error     RRESP error, drive write and read errors, gaps on the DDR
+              port, backpressure on ``rsp_`` and ``egr_``
+core_reset    core reset with a WRITE in the pipeline and a destage and read
+              outstanding, lite read served during the reset, command,
+              completion and lite access offered in the first cycle after
+              it, RECOVER pass, COMMIT of a cleared fill, holds cleared
+resets        lite reset alone and fabric reset alone in mid-traffic, first
+              lite access after release, configuration and counters kept
+lite          registers, strobes, SLVERR cases, member-count check, counters,
+              window write then RECOVER from restored maps, cold clear
+retry         retry storm of one WRITE during a full-line destage with a
+              window access beside it, FLUSH of every line
+random 1      random traffic against the reference model, RAID-1E with an
+              odd count, drive reset, drive errors, backpressure everywhere
+random 2      the same in RAID-10
+============= ===============================================================
+
+All eleven runs pass at NUM_DRIVES 8 and 12 (``signoff run --only bench``).
+Three hand mutants of the RTL were each caught: STALL 1 turned into ADMIT,
+ARLEN 255, and fab_out taken from the first fabric stage.
 
 The ``signoff`` command checks the testbench on RTL and netlists, coverage,
 mutants, equivalence, clock-domain crossings, timing in both modes, port
 budgets, placement, routing, the power grid, IR drop, DRC and LVS. The
 project's own scripts cover the rest.
 
-====================== ==================================================
+====================== ====================================================
 script                 checks
-====================== ==================================================
-chain flush            a pattern through every one of the 16 chains
-four-state run         Icarus, no control output unknown after reset
+====================== ====================================================
+four-state run         Icarus, no control output unknown after each reset
 Vt report              zero SLVT and at least 25% RVT in netlist, DEF, GDS
 floorplan check        utilization, keep-outs, pin sides, macro
                        orientation, chains, routing layers
-port register skew     port registers near their clock's mean arrival
-====================== ==================================================
+chain flush            a pattern through every one of the 16 chains (not
+                       yet written)
+port register skew     port registers near their clock's mean arrival (not
+                       yet written)
+====================== ====================================================
 
-Figures marked as not yet measured are entered from runs. Every other figure
-in this document is a derivation or an estimate.
+The testbench has these known gaps. Its back end keeps one discard flag for
+each drive, so a second RESET before the first RESET_ACK is not exercised, and
+no run combines a DDR read error with a drive reset on the same entry. Figures
+marked as coming from a run are entered again from the main run. Every other
+figure in this document is a derivation or an estimate.
