@@ -653,13 +653,23 @@ module lookup_pipeline
       next_half[4*way +: 4] = next_flight;
     end
 
+    // each half is written by name, because Yosys reads a variable part-select
+    // write as a shift by a negative offset, which Verilator evaluates differently
     next_flight_word = c_flight_word;
-    next_flight_word[16*half +: 16] = next_half;
+    if (half) begin
+      next_flight_word[31:16] = next_half;
+    end else begin
+      next_flight_word[15:0] = next_half;
+    end
 
     if (clear) begin
       next_tag_word = '0;
       next_dirty_word = '0;
-      next_flight_word[16*half +: 16] = '0;
+      if (half) begin
+        next_flight_word[31:16] = '0;
+      end else begin
+        next_flight_word[15:0] = '0;
+      end
     end
 
     if (window_write & (a_map == MAP_TAG)) begin

@@ -75,7 +75,8 @@ module drive_backend (
   } stored_t;
 
   command_t open_commands [int];
-  logic [31:0] discarding = '0;
+  int resets_open [32];
+  int resets_acked [32];
   int reset_queue [$];
   completion_t bogus_queue [$];
   stored_t store [longint];
@@ -166,13 +167,14 @@ module drive_backend (
     int beat;
     logic [31:0] addr;
     logic [255:0] expected;
+    logic discarded;
     if (!core_rst_n) begin
       reset_seen <= 1;
       held_valid <= 0;
       if (melkweg_wc_tb.armed && reset_seen && egr_valid)
         melkweg_wc_tb.fail("egress: egr_valid high during core reset");
       open_commands.delete();
-      discarding = '0;
+      resets_open = '{default: 0};
     end else if (melkweg_wc_tb.armed) begin
       if (egr_valid != (egr_data_valid || egr_cmd_valid))
         melkweg_wc_tb.fail("egress: egr_valid is not data_valid or cmd_valid");
@@ -192,16 +194,17 @@ module drive_backend (
 
       if (egr_valid && egr_ready && egr_cmd_valid) begin
         key = key_of(egr_cmd_drive, egr_cmd_slot);
+        discarded = resets_open[egr_cmd_drive] > 0;
         if (trace)
           $display("trace %0d: egress command %0d drive %0d slot %0d line %h mask %h epoch %0d%s", melkweg_wc_tb.cycle,
                    egr_cmd_opcode, egr_cmd_drive, egr_cmd_slot, egr_cmd_line, egr_cmd_mask, egr_cmd_epoch,
-                   discarding[egr_cmd_drive] ? " discarded" : "");
+                   discarded ? " discarded" : "");
         commands_to_drive[egr_cmd_drive]++;
         case (egr_cmd_opcode)
           DCMD_WRITE: begin
             line = melkweg_wc_tb.u_reference.egress_write(int'(egr_cmd_drive), int'(egr_cmd_slot), egr_cmd_line,
-                                                          egr_cmd_mask, egr_cmd_epoch, discarding[egr_cmd_drive]);
-            if (!discarding[egr_cmd_drive]) begin
+                                                          egr_cmd_mask, egr_cmd_epoch, discarded);
+            if (!discarded) begin
               if (open_commands.exists(key))
                 melkweg_wc_tb.fail($sformatf("egress: WRITE to drive %0d slot %0d, which is still open",
                                              egr_cmd_drive, egr_cmd_slot));
@@ -213,8 +216,8 @@ module drive_backend (
           end
           DCMD_READ: begin
             melkweg_wc_tb.u_reference.egress_read(int'(egr_cmd_drive), int'(egr_cmd_slot), egr_cmd_line,
-                                                  egr_cmd_mask, egr_cmd_epoch, discarding[egr_cmd_drive]);
-            if (!discarding[egr_cmd_drive]) begin
+                                                  egr_cmd_mask, egr_cmd_epoch, discarded);
+            if (!discarded) begin
               if (open_commands.exists(key))
                 melkweg_wc_tb.fail($sformatf("egress: READ to drive %0d slot %0d, which is still open",
                                              egr_cmd_drive, egr_cmd_slot));
@@ -225,7 +228,7 @@ module drive_backend (
           end
           DCMD_ABORT: begin
             melkweg_wc_tb.u_reference.egress_abort(int'(egr_cmd_drive), int'(egr_cmd_slot));
-            if (!discarding[egr_cmd_drive]) begin
+            if (!discarded) begin
               if (open_commands.exists(key) && open_commands[key].opcode == DCMD_WRITE) begin
                 open_commands[key].aborted = 1;
                 open_commands[key].data_done = 1;
@@ -234,17 +237,20 @@ module drive_backend (
             end
           end
           DCMD_RESET_ACK: begin
-            if (!discarding[egr_cmd_drive])
-              melkweg_wc_tb.fail($sformatf("egress: RESET_ACK for drive %0d, which sent no RESET", egr_cmd_drive));
+            // every RESET gets its own RESET_ACK, and the drive discards until the last one
+            if (!discarded)
+              melkweg_wc_tb.fail($sformatf("egress: RESET_ACK for drive %0d, which has no RESET open", egr_cmd_drive));
+            else
+              resets_open[egr_cmd_drive]--;
             if (egr_cmd_line != 0 || egr_cmd_mask != 0 || egr_cmd_slot != 0 || egr_cmd_epoch != 0)
               melkweg_wc_tb.fail("egress: RESET_ACK with fields other than the drive set");
-            discarding[egr_cmd_drive] = 0;
+            resets_acked[egr_cmd_drive]++;
             melkweg_wc_tb.u_reference.reset_ack(int'(egr_cmd_drive));
           end
         endcase
       end
 
-      if (egr_valid && egr_ready && egr_data_valid && !discarding[egr_data_drive]) begin
+      if (egr_valid && egr_ready && egr_data_valid && resets_open[egr_data_drive] == 0) begin
         key = key_of(egr_data_drive, egr_data_slot);
         data_beats++;
         if (!open_commands.exists(key) || open_commands[key].opcode != DCMD_WRITE) begin
@@ -352,7 +358,7 @@ module drive_backend (
         drive = reset_queue.pop_front();
         current = '{drive: drive[4:0], slot: 0, status: CPL_RESET, epoch: 0, bogus: 0};
         // the drive drops every command it holds and discards new ones until RESET_ACK
-        discarding[drive] = 1;
+        resets_open[drive]++;
         for (int slot = 0; slot < 32; slot++)
           if (open_commands.exists(drive * 32 + slot))
             open_commands.delete(drive * 32 + slot);
@@ -375,6 +381,8 @@ module drive_backend (
   end
 
   initial begin
+    resets_open = '{default: 0};
+    resets_acked = '{default: 0};
     egr_ready = 0;
     cpl_valid = 0;
     cpl_drive = 0;

@@ -1214,6 +1214,11 @@ module melkweg_wc_tb;
     longint pair_stripes [$];
     int count;
     logic [31:0] status;
+    int drive;
+    int resets;
+    int acks;
+    int sent;
+    longint start;
 
     bring_up(0, 6);
     for (int k = 0; k < 12; k++)
@@ -1265,8 +1270,32 @@ module melkweg_wc_tb;
     if (kind_of(rsp) != STALL || int'(rsp[25:22]) != 5 || count + 6 != 64)
       fail($sformatf("queues of a pair full after %0d reads (kind %0d reason %0d), expected 64 then STALL 5",
                      count + 6, rsp[18:16], rsp[25:22]));
+
+    // a destage that waits for a slot gets one only after the drive's RESET_ACK
+    s = 6000;
+    write_line(lba_of(s, 0), 2, line);
+    expect_command(OP_FLUSH, lba_of(s, 0), 1, ADMIT, 0, "FLUSH onto two full queues");
+    repeat (200) @(posedge core_clk);
+    drive = member_table[1];
+    resets = u_reference.count_drive_resets;
+    acks = u_backend.resets_acked[drive];
+    u_backend.hold_drive[drive] = 1;
     u_backend.hold_all = 0;
+    u_backend.reset_drive(drive);
+    while (u_reference.count_drive_resets == resets)
+      @(posedge core_clk);
+    sent = u_backend.commands_to_drive[drive];
+    start = cycle;
+    while (u_backend.resets_acked[drive] == acks && cycle - start < 2000)
+      @(posedge core_clk);
+    if (u_backend.resets_acked[drive] == acks)
+      fail($sformatf("no RESET_ACK for drive %0d", drive));
+    else if (u_backend.commands_to_drive[drive] != sent + 1)
+      fail($sformatf("drive %0d got %0d commands between its RESET and its RESET_ACK", drive,
+                     u_backend.commands_to_drive[drive] - sent - 1));
+    u_backend.hold_drive[drive] = 0;
     settle();
+    check_copies(s, line, 16'h0003);
     check_counters();
   endtask
 
@@ -1278,6 +1307,11 @@ module melkweg_wc_tb;
     int copy_a;
     int copy_b;
     int slot;
+    int line_t;
+    int drive;
+    int acks;
+    int resets;
+    longint start;
     logic [63:0] rsp;
 
     bring_up(0, 4);
@@ -1323,6 +1357,57 @@ module melkweg_wc_tb;
     check_copies(s, line_z, 16'h0003);
     audit_drives();
     audit_set(line_z / 4);
+
+    // a second RESET for a drive before its first RESET_ACK has left
+    s = stripe_on_pair(0, 41);
+    write_line(lba_of(s, 0), 16, line_t);
+    u_backend.hold_drive[copy_a] = 1;
+    u_backend.hold_drive[copy_b] = 1;
+    expect_command(OP_FLUSH, lba_of(s, 0), 1, ADMIT, 0, "FLUSH before two drive resets");
+    wait_claim(line_t);
+    repeat (2500) @(posedge core_clk);
+    acks = u_backend.resets_acked[copy_b];
+    resets = u_reference.count_drive_resets;
+    u_backend.ready_pct = 0;
+    u_backend.reset_drive(copy_b);
+    u_backend.reset_drive(copy_b);
+    start = cycle;
+    while (u_reference.count_drive_resets < resets + 2 && cycle - start < 2000)
+      @(posedge core_clk);
+    if (u_reference.count_drive_resets != resets + 2 || u_backend.resets_acked[copy_b] != acks)
+      fail("the second RESET of a drive was not taken while its first RESET_ACK waited in egress");
+    repeat (20) @(posedge core_clk);
+    u_backend.ready_pct = 100;
+    repeat (100) @(posedge core_clk);
+    u_backend.hold_drive[copy_a] = 0;
+    repeat (300) @(posedge core_clk);
+    u_backend.hold_drive[copy_b] = 0;
+    settle();
+    if (u_backend.resets_acked[copy_b] != acks + 2)
+      fail($sformatf("%0d RESET_ACKs for two RESETs of drive %0d", u_backend.resets_acked[copy_b] - acks, copy_b));
+    check_copies(s, line_t, 16'hffff);
+    expect_command(OP_WRITE, lba_of(s, 0), 2, ADMIT, 0, "WRITE after two drive resets");
+    expect_command(OP_ABORT, lba_of(s, 0), 2, ADMIT, 0, "ABORT after two drive resets");
+
+    // a read completion that the drive sent before its RESET arrives after it
+    u_backend.hold_drive[copy_a] = 1;
+    u_backend.hold_drive[copy_b] = 1;
+    expect_command(OP_READ, lba_of(s, 4), 1, ADMIT, 0, "READ of a clean line");
+    repeat (40) @(posedge core_clk);
+    if (u_reference.reads.size() != 1) begin
+      fail($sformatf("%0d drive reads open after one READ of a clean line", u_reference.reads.size()));
+    end else begin
+      drive = u_reference.reads[0].drive;
+      slot = u_reference.reads[0].slot;
+      u_backend.reset_drive(drive);
+      u_backend.send_bogus(drive, slot, 0);
+    end
+    repeat (100) @(posedge core_clk);
+    u_backend.hold_drive[copy_a] = 0;
+    u_backend.hold_drive[copy_b] = 0;
+    settle();
+    expect_command(OP_RELEASE, lba_of(s, 4), 1, ADMIT, 0, "RELEASE after READ_ERROR");
+    audit_drives();
     check_counters();
   endtask
 
@@ -1553,6 +1638,7 @@ module melkweg_wc_tb;
     int line;
     int set;
     longint s;
+    longint second;
     logic [63:0] rsp;
 
     bring_up(1, 5);
@@ -1568,6 +1654,12 @@ module melkweg_wc_tb;
     lite_write(WINDOW_DATA, 32'h11223344);
     lite_write(WINDOW_DATA, 32'haabbccdd, OKAY, 4'b0101);
     lite_expect(WINDOW_DATA, 32'hffffffff, 32'h11bb33dd, "WINDOW_DATA after a strobed write");
+    for (int k = 0; k < 4; k++)
+      lite_write(WINDOW_DATA + 4 * k, 32'h5a5a5a5a ^ (32'h01020304 * (k + 1)));
+    lite_write(DDR_BASE, ddr_base);
+    for (int k = 0; k < 4; k++)
+      lite_expect(WINDOW_DATA + 4 * k, 32'hffffffff, 32'h5a5a5a5a ^ (32'h01020304 * (k + 1)),
+                  "WINDOW_DATA after a write to another register");
     lite_read(12'h018, data, SLVERR);
     lite_write(12'h018, 32'h1, SLVERR);
     lite_read(MEMBER + 4 * num_drives, data, SLVERR);
@@ -1609,14 +1701,18 @@ module melkweg_wc_tb;
     ingress_closed_cycle = cycle;
     set = 77;
     s = stripe_in_set(set, 2);
+    second = stripe_in_set(set, 3);
     tag_word = '0;
     tag_word[32 * 1 +: 32] = {2'd0, 2'd2, 1'b1, 1'b1, s[35:10]};
+    tag_word[32 * 3 +: 32] = {2'd1, 2'd0, 1'b0, 1'b1, second[35:10]};
     window_write(0, set % 4, set / 4, tag_word);
     dirty_word = '0;
     dirty_word[16 * 1 +: 16] = 16'h00f0;
+    dirty_word[16 * 3 +: 16] = 16'h0f00;
     window_write(1, set % 4, set / 4, dirty_word);
     window_read(2, set % 2, (set / 2) % 256, word);
     word[16 * (set / 512) + 4 * 1 +: 4] = 4'b1011;
+    word[16 * (set / 512) + 4 * 3 +: 4] = 4'b0110;
     window_write(2, set % 2, (set / 2) % 256, word);
     u_reference.load_set(set, tag_word, dirty_word[63:0], word[16 * (set / 512) +: 16]);
     audit_set(set);
@@ -1628,6 +1724,7 @@ module melkweg_wc_tb;
     settle();
     audit_set(set);
     check_copies(s, set * 4 + 1, 16'h00f0);
+    check_copies(second, set * 4 + 3, 16'h0f00);
     expect_command(OP_READ, lba_of(s, 4), 4, ADMIT, 0, "READ of the replayed line");
     expect_command(OP_RELEASE, lba_of(s, 4), 1, ADMIT, 0, "RELEASE");
     settle();

@@ -156,6 +156,7 @@ module wc_reference (
   slot_t slots [32][32];
   read_t reads [$];
   logic blocked [32];
+  int resets_taken [32];
   longint block_cycle [32];
   longint unblock_cycle [32];
   longint reset_cycle [32];
@@ -1216,10 +1217,13 @@ module wc_reference (
     fail($sformatf("ABORT to drive %0d slot %0d, whose line had no DDR error", drive, slot));
   endfunction
 
+  // a drive stays blocked until each RESET taken has had its RESET_ACK
   function automatic void reset_ack(input int drive);
-    if (!blocked[drive])
+    if (resets_taken[drive] == 0)
       fail($sformatf("RESET_ACK for drive %0d before its RESET was taken", drive));
-    blocked[drive] = 0;
+    else
+      resets_taken[drive]--;
+    blocked[drive] = resets_taken[drive] != 0;
     unblock_cycle[drive] = melkweg_wc_tb.cycle;
   endfunction
 
@@ -1265,6 +1269,7 @@ module wc_reference (
   function automatic void drive_reset(input int drive);
     int i;
     count_drive_resets++;
+    resets_taken[drive]++;
     blocked[drive] = 1;
     block_cycle[drive] = melkweg_wc_tb.cycle;
     reset_cycle[drive] = melkweg_wc_tb.cycle;
@@ -1309,6 +1314,7 @@ module wc_reference (
     sweep_possible = 0;
     for (int d = 0; d < 32; d++) begin
       blocked[d] = 0;
+      resets_taken[d] = 0;
       last_known[d] = 0;
       unblock_cycle[d] = 0;
       for (int s = 0; s < 32; s++)
@@ -1447,6 +1453,7 @@ module wc_reference (
     for (int d = 0; d < 32; d++) begin
       member_table[d] = d;
       blocked[d] = 0;
+      resets_taken[d] = 0;
       block_cycle[d] = 0;
       unblock_cycle[d] = 0;
       reset_cycle[d] = 0;
