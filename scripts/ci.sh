@@ -29,9 +29,9 @@ step() {
     record "$name" $?
 }
 
-# lock, design and bench run beside the flow
+# lock, design, bench, coverage and mutants run beside the flow
 echo "== signoff sources: log in build/ci/signoff-sources.log"
-signoff run $config -j $bench_cores --only lock,design,bench --out build/signoff-ci > build/ci/signoff-sources.log 2>&1 &
+signoff run $config -j $bench_cores --only lock,design,bench,coverage,mutants --out build/signoff-ci > build/ci/signoff-sources.log 2>&1 &
 sources=$!
 
 step four-state bash scripts/four_state.sh
