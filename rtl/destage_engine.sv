@@ -148,8 +148,10 @@ module destage_engine
     return sector;
   endfunction
 
+  // The primary row is even whenever the pair wraps, so the secondary row is formed by
+  // setting bit 0 instead of an increment.
   function automatic logic [ROW_W-1:0] copy_line(input logic [ROW_W-1:0] row, input logic wrap, input logic copy);
-    return row + {{(ROW_W-1){1'b0}}, wrap & copy};
+    return {row[ROW_W-1:1], row[0] | (wrap & copy)};
   endfunction
 
   always_comb begin
@@ -379,12 +381,19 @@ module destage_engine
   end
 
   // drive commands
+  // The choice is registered and made again every cycle. A pick is not offered in the cycle
+  // after a command is sent, because it was made before that command's pending bit cleared,
+  // and it is offered only while its pending bit is still set, because a completion or a
+  // drive-reset walk can clear the bit after the pick was made.
   logic                command_any;
   logic [ENTRY_W-1:0]  command_entry;
   logic                command_copy;
   logic                command_abort;
   logic                command_sent;
-
+  logic                pick_valid;
+  logic [ENTRY_W-1:0]  pick_entry;
+  logic                pick_copy;
+  logic                pick_abort;
   always_comb begin
     command_any = 1'b0;
     command_entry = '0;
@@ -405,13 +414,28 @@ module destage_engine
     end
   end
 
-  assign dcm_valid = command_any;
-  assign dcm_drive = entry_drive[command_entry][command_copy];
-  assign dcm_opcode = command_abort ? DCMD_ABORT : DCMD_WRITE;
-  assign dcm_line = copy_line(entry_row[command_entry], entry_wrap[command_entry], command_copy);
-  assign dcm_mask = entry_mask[command_entry];
-  assign dcm_slot = entry_slot[command_entry][command_copy];
-  assign dcm_epoch = entry_epoch[command_entry];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= command_any & ~command_sent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_entry <= command_entry;
+    pick_copy <= command_copy;
+    pick_abort <= command_abort;
+  end
+
+  // an ABORT never overtakes the WRITE of its own copy
+  assign dcm_valid = pick_valid & (pick_abort ? entry_abort_pending[pick_entry][pick_copy] & ~entry_write_pending[pick_entry][pick_copy] : entry_write_pending[pick_entry][pick_copy]);
+  assign dcm_drive = entry_drive[pick_entry][pick_copy];
+  assign dcm_opcode = pick_abort ? DCMD_ABORT : DCMD_WRITE;
+  assign dcm_line = copy_line(entry_row[pick_entry], entry_wrap[pick_entry], pick_copy);
+  assign dcm_mask = entry_mask[pick_entry];
+  assign dcm_slot = entry_slot[pick_entry][pick_copy];
+  assign dcm_epoch = entry_epoch[pick_entry];
   assign command_sent = dcm_valid & dcm_ready;
 
   // burst fetch
@@ -752,11 +776,11 @@ module destage_engine
           entry_live[entry][prepare_copy] <= 1'b1;
           entry_write_pending[entry][prepare_copy] <= 1'b1;
         end
-        if (command_sent && command_entry == ENTRY_W'(entry)) begin
-          if (command_abort) begin
-            entry_abort_pending[entry][command_copy] <= 1'b0;
+        if (command_sent && pick_entry == ENTRY_W'(entry)) begin
+          if (pick_abort) begin
+            entry_abort_pending[entry][pick_copy] <= 1'b0;
           end else begin
-            entry_write_pending[entry][command_copy] <= 1'b0;
+            entry_write_pending[entry][pick_copy] <= 1'b0;
           end
         end
         if (abort_now && error_entry == ENTRY_W'(entry)) begin

@@ -84,15 +84,24 @@ module egress_port
   drive_command_t      command_queue [COMMAND_DEPTH];
   logic [2:0]          command_count;
 
+  localparam int OUT_DEPTH = 2;
+
+  logic [1:0]          out_count;
+  logic                out_write;
+  logic                out_read;
   logic                out_valid;
-  logic                out_data_valid;
-  logic                out_command_valid;
-  logic [BEAT_W-1:0]   out_payload;
-  logic [DRIVE_W-1:0]  out_drive;
-  logic [SLOT_W-1:0]   out_slot;
-  logic                out_first;
-  logic                out_last;
-  drive_command_t      out_command;
+  logic                out_push;
+  logic                out_pop;
+  logic [2:0]          held_sum;
+  logic                out_data_valid [OUT_DEPTH];
+  logic                out_command_valid [OUT_DEPTH];
+  logic [BEAT_W-1:0]   out_payload [OUT_DEPTH];
+  logic [DRIVE_W-1:0]  out_drive [OUT_DEPTH];
+  logic [SLOT_W-1:0]   out_slot [OUT_DEPTH];
+  logic                out_first [OUT_DEPTH];
+  logic                out_last [OUT_DEPTH];
+  drive_command_t      out_command [OUT_DEPTH];
+  drive_command_t      out_head;
 
   data_beat_t          incoming;
   data_beat_t          data_candidate;
@@ -120,10 +129,15 @@ module egress_port
   endfunction
 
   assign incoming = {egd_data, egd_drive, egd_slot, egd_first, egd_last};
-  assign egd_held = {1'b0, out_valid} + data_count;
+  // Every output entry counts as a held beat, command or not, which keeps the skid within
+  // its two places. The sum saturates at 3, where the engine sends nothing anyway.
+  assign held_sum = {1'b0, out_count} + {1'b0, data_count};
+  assign egd_held = held_sum[2] ? 2'd3 : held_sum[1:0];
 
   // beat assembly
-  assign load = ~out_valid | egr_ready;
+  // A beat is loaded whenever the output queue has a free entry. egr_ready moves only the read
+  // pointer, so it reaches neither the entries nor the queues behind them.
+  assign load = (out_count != 2'(OUT_DEPTH));
   assign data_from_queue = (data_count != 2'd0);
   assign queued_payload = data_queue[data_read];
   assign data_candidate = data_from_queue ? {queued_payload.data, data_key[data_read], queued_payload.first, queued_payload.last} : incoming;
@@ -136,52 +150,76 @@ module egress_port
   assign command_blocked = command_head.opcode[1] & ((data_held[0] & key_match(command_head.drive, command_head.slot, data_key[0], whole_drive)) | (data_held[1] & key_match(command_head.drive, command_head.slot, data_key[1], whole_drive)) | (egd_valid & key_match(command_head.drive, command_head.slot, {egd_drive, egd_slot}, whole_drive)));
   assign command_go = load & (command_count != 3'd0) & ~command_blocked;
 
+  // output queue
+  assign out_push = data_go | command_go;
+  assign out_valid = (out_count != 2'd0);
+  assign out_pop = out_valid & egr_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-      out_data_valid <= 1'b0;
-      out_command_valid <= 1'b0;
-      out_drive <= '0;
-      out_slot <= '0;
-      out_first <= 1'b0;
-      out_last <= 1'b0;
-      out_command <= '0;
-    end else if (load) begin
-      out_valid <= data_go | command_go;
-      out_data_valid <= data_go;
-      out_command_valid <= command_go;
-      if (data_go) begin
-        out_drive <= data_candidate.drive;
-        out_slot <= data_candidate.slot;
-        out_first <= data_candidate.first;
-        out_last <= data_candidate.last;
+      out_count <= '0;
+      out_write <= 1'b0;
+      out_read <= 1'b0;
+    end else begin
+      out_count <= out_count + {1'b0, out_push} - {1'b0, out_pop};
+      out_write <= out_write ^ out_push;
+      out_read <= out_read ^ out_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int index = 0; index < OUT_DEPTH; index++) begin
+        out_data_valid[index] <= 1'b0;
+        out_command_valid[index] <= 1'b0;
+        out_drive[index] <= '0;
+        out_slot[index] <= '0;
+        out_first[index] <= 1'b0;
+        out_last[index] <= 1'b0;
+        out_command[index] <= '0;
       end
-      if (command_go) begin
-        out_command <= command_head;
+    end else begin
+      for (int index = 0; index < OUT_DEPTH; index++) begin
+        if (out_push && out_write == 1'(index)) begin
+          out_data_valid[index] <= data_go;
+          out_command_valid[index] <= command_go;
+          if (data_go) begin
+            out_drive[index] <= data_candidate.drive;
+            out_slot[index] <= data_candidate.slot;
+            out_first[index] <= data_candidate.first;
+            out_last[index] <= data_candidate.last;
+          end
+          if (command_go) begin
+            out_command[index] <= command_head;
+          end
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (data_go) begin
-      out_payload <= data_candidate.data;
+    for (int index = 0; index < OUT_DEPTH; index++) begin
+      if (data_go && out_write == 1'(index)) begin
+        out_payload[index] <= data_candidate.data;
+      end
     end
   end
 
+  assign out_head = out_command[out_read];
   assign egr_valid = out_valid;
-  assign egr_data_valid = out_data_valid;
-  assign egr_data = out_payload;
-  assign egr_data_drive = out_drive;
-  assign egr_data_slot = out_slot;
-  assign egr_data_first = out_first;
-  assign egr_data_last = out_last;
-  assign egr_cmd_valid = out_command_valid;
-  assign egr_cmd_drive = out_command.drive;
-  assign egr_cmd_opcode = out_command.opcode;
-  assign egr_cmd_line = out_command.line;
-  assign egr_cmd_mask = out_command.mask;
-  assign egr_cmd_slot = out_command.slot;
-  assign egr_cmd_epoch = out_command.epoch;
+  assign egr_data_valid = out_valid & out_data_valid[out_read];
+  assign egr_data = out_payload[out_read];
+  assign egr_data_drive = out_drive[out_read];
+  assign egr_data_slot = out_slot[out_read];
+  assign egr_data_first = out_first[out_read];
+  assign egr_data_last = out_last[out_read];
+  assign egr_cmd_valid = out_valid & out_command_valid[out_read];
+  assign egr_cmd_drive = out_head.drive;
+  assign egr_cmd_opcode = out_head.opcode;
+  assign egr_cmd_line = out_head.line;
+  assign egr_cmd_mask = out_head.mask;
+  assign egr_cmd_slot = out_head.slot;
+  assign egr_cmd_epoch = out_head.epoch;
 
   // data skid
   // Both queues are written at their own pointer and read at another, so egr_ready moves only

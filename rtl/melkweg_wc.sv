@@ -560,11 +560,23 @@ module melkweg_wc
   // stripe mapper shared by host and destage
   // The host stripe enters at the edges that close a grant cycle (w_phase low), so the lookup
   // pipeline sees its drives and rows at the usual edges. The destage stripe enters at the W edges.
+  // The input select is a copy of the lookup pipeline's slot phase, reset and toggled the same
+  // way, so that the 36 select loads stay off the phase register that the pipeline reads.
+  logic                mapper_phase;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      mapper_phase <= 1'b0;
+    end else begin
+      mapper_phase <= ~mapper_phase;
+    end
+  end
+
   stripe_mapper #(
     .NUM_DRIVES(NUM_DRIVES)
   ) u_mapper (
     .clk(core_clk),
-    .stripe(w_phase ? destage_stripe : ing_stripe),
+    .stripe(mapper_phase ? destage_stripe : ing_stripe),
     .member_count(cfg_member_count),
     .member_table(cfg_members),
     .primary_drive(map_primary_drive),

@@ -93,8 +93,9 @@ module read_balancer
   // The doubled position is compared with the sum of the last positions in one carry chain: a
   // carry-save stage forms position - first - second - 1, whose sign gives "above", and whose two
   // vectors are bitwise complements exactly when the position equals the sum.
-  // With the wrap, twice the primary position plus 16 is formed without an adder, because the
-  // carry out of the sector field moves the row from the primary's to the secondary's.
+  // With the wrap, twice the primary position plus 16 is formed without an adder. The primary row
+  // is then even, so the carry out of the sector field only sets row bit 0, and the bits above
+  // it are the same in both rows.
   function automatic logic [1:0] order(input logic [LBA_W+1:0] position, input logic [LBA_W-1:0] first, input logic [LBA_W-1:0] second);
     logic [LBA_W+2:0] minuend;
     logic [LBA_W+2:0] left;
@@ -143,7 +144,7 @@ module read_balancer
   end
 
   assign twice = {1'b0, rdq_line_a, rdq_sector, 1'b0};
-  assign twice_wrap = {1'b0, rdq_sector[3] ? rdq_line_b : rdq_line_a, ~rdq_sector[3], rdq_sector[2:0], 1'b0};
+  assign twice_wrap = {1'b0, rdq_line_b[ROW_W-1:1], rdq_sector[3], ~rdq_sector[3], rdq_sector[2:0], 1'b0};
   assign wrap = rdq_line_a[0] ^ rdq_line_b[0];
   assign {a_first, b_first} = order({2'b00, last_b_q}, last_a_q, '0);
   assign {a_first_wrap, b_first_wrap} = order({2'b00, last_b_q}, last_a_q, LBA_W'(SECTORS));
@@ -169,17 +170,16 @@ module read_balancer
   assign rdc_valid = rdq_valid;
   assign rdc_drive = rdq_drive;
   assign rdc_slot = rda_slot;
-  assign rdc_line = choose_b ? rdq_line_b : rdq_line_a;
+  assign rdc_line = {rdq_line_a[ROW_W-1:1], choose_b ? rdq_line_b[0] : rdq_line_a[0]};
   assign rdc_mask = rdq_mask;
 
   // last position per drive
   // The position taken at a W edge is written to its drive at the next edge, so the copy choice
-  // reaches only the update register.
-  logic [LBA_W-1:0]    position_a;
-  logic [LBA_W-1:0]    position_b;
+  // reaches only the update register. The two rows differ at most in bit 0, so the choice
+  // selects that bit alone, here and in the command's line.
+  logic [LBA_W-1:0]    position;
 
-  assign position_a = {rdq_line_a, rdq_sector};
-  assign position_b = {rdq_line_b, rdq_sector};
+  assign position = {rdq_line_a[ROW_W-1:1], choose_b ? rdq_line_b[0] : rdq_line_a[0], rdq_sector};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,7 +192,7 @@ module read_balancer
   always_ff @(posedge clk) begin
     if (rdq_valid) begin
       update_drive <= rdq_drive;
-      update_lba <= choose_b ? position_b : position_a;
+      update_lba <= position;
     end else begin
       update_drive <= dsa_drive;
       update_lba <= dsa_lba;
