@@ -20,8 +20,8 @@ export TERM ?= dumb
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all setup synth floorplan global-place place cts route final gds model signoff ci ci-flow \
-  floorplan-check vt-report clean FORCE
+.PHONY: all setup synth floorplan global-place place cts global-route route final gds model signoff ci ci-flow \
+  floorplan-check chain-flush passthrough-check vt-report clean FORCE
 
 OPENROAD = openroad -exit -no_init
 TOOLS := $(shell yosys -V; openroad -version 2>/dev/null)
@@ -99,15 +99,25 @@ $(BUILD)/cts.hash: $(BUILD)/detailed.odb flow/config.tcl flow/load.tcl flow/timi
 $(BUILD)/cts.odb: $(BUILD)/cts.hash
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
-# global and detailed routing, filler
+# global routing and the repair on its parasitics
+global-route: $(BUILD)/global_route.odb
+
+$(BUILD)/global_route.hash: $(BUILD)/cts.odb flow/config.tcl flow/load.tcl flow/timing.tcl \
+  flow/global_route.tcl flow/reports.tcl $(SDC_FUNC) FORCE
+	$(hash_inputs)
+
+$(BUILD)/global_route.odb: $(BUILD)/global_route.hash
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/global_route.log
+
+# detailed routing and filler
 route: $(BUILD)/routed.odb
 
-$(BUILD)/routed.hash: $(BUILD)/cts.odb flow/config.tcl flow/load.tcl flow/timing.tcl flow/route.tcl \
-  flow/reports.tcl $(SDC_FUNC) FORCE
+$(BUILD)/routed.hash: $(BUILD)/global_route.odb flow/config.tcl flow/load.tcl flow/timing.tcl \
+  flow/detail_route.tcl FORCE
 	$(hash_inputs)
 
 $(BUILD)/routed.odb: $(BUILD)/routed.hash
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/detail_route.log
 
 # final views, parasitics and reports
 final: $(BUILD)/final.odb
@@ -137,11 +147,18 @@ signoff: $(BUILD)/final.gds
 	signoff run signoff/$(DESIGN).toml
 	tclsh scripts/vt_report.tcl $(BUILD)/synth.v $(BUILD)/final.def $(BUILD)/final.gds
 	DB=$(BUILD)/final.odb FLOORPLAN_DB=$(BUILD)/floorplan.odb $(OPENROAD) scripts/floorplan_check.tcl
+	$(MAKE) chain-flush passthrough-check
 
 # checks of the flow's own results
 ci-flow: $(BUILD)/placed.odb
 	SDC=$(SDC_FUNC) $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_checks_func.log
 	SDC=$(SDC_SHIFT) $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_checks_shift.log
+
+chain-flush: $(BUILD)/final.odb
+	python3 scripts/chain_flush.py $< --chains $(BUILD)/reports/scan_chains.txt --work $(BUILD)/chain_flush
+
+passthrough-check: $(BUILD)/final.odb
+	DB=$< $(OPENROAD) scripts/passthrough_check.tcl
 
 floorplan-check: $(BUILD)/placed.odb
 	DB=$< FLOORPLAN_DB=$(BUILD)/floorplan.odb $(OPENROAD) scripts/floorplan_check.tcl 2>&1 | tee $(LOGS)/floorplan_check.log

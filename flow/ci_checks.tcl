@@ -20,9 +20,22 @@ foreach line [split $sdc_log "\n"] {
   }
 }
 
-# every endpoint constrained, every register clocked, no loop
+# every endpoint constrained, every register clocked, no loop; an input without a delay passes only when
+# a maximum delay bounds every path from it, as for the asynchronous resets
 tee -variable setup_log -quiet {check_setup -verbose}
+set missing_delay 0
 foreach line [split [string trim $setup_log] "\n"] {
+  if {[regexp {input ports missing set_input_delay} $line]} {
+    set missing_delay 1
+    continue
+  }
+  if {$missing_delay && [regexp {^\s+(\S+)$} $line -> port]} {
+    if {[llength [find_timing_paths -from [get_ports $port] -path_delay max]] == 0} {
+      fail "check_setup: input $port has neither an input delay nor a bound"
+    }
+    continue
+  }
+  set missing_delay 0
   if {[string trim $line] ne ""} {
     fail "check_setup: $line"
   }

@@ -20,7 +20,8 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -root_buf BUFx12_ASAP7_75t_R -sink_clustering_enable -apply_ndr none
 
-# each memory takes a buffer beside it, driven from the net above the nearest leaf buffer of its own clock
+# each memory takes a buffer of its own beside the nearest leaf buffer of its clock, driven from the net
+# above that leaf, so that it sits on the register tree at leaf depth without lengthening the upper net
 proc root_net {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set driver ""
@@ -59,6 +60,7 @@ proc leaf_buffers {root} {
   return $leaves
 }
 
+set leaves_of [dict create]
 foreach {inst net} $macro_clocks {
   if {![dict exists $leaves_of $net]} {
     dict set leaves_of $net [leaf_buffers $net]
@@ -86,7 +88,7 @@ foreach {inst net} $macro_clocks {
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $output
   $pin connect $output
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setLocation {*}[$nearest getLocation]
   $buffer setPlacementStatus PLACED
   puts "cts: [$inst getName] hangs on [$source getName] beside [$nearest getName]"
 }
@@ -100,7 +102,7 @@ estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew.txt
 
 # setup at the slow corner, then hold at the fast one
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_iterations $repair_moves
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

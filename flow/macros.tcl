@@ -1,8 +1,3 @@
-# macro rows
-# west: tags along the north edge, dirty and in-flight banks along the south edge
-# east: drive queues along the north edge, staging banks along the south edge over the ddr_ pins
-# each row is built of mirrored pairs whose pin edges face a shared channel
-
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
@@ -44,13 +39,13 @@ if {[llength [lsort -unique $grouped]] != [llength $grouped]} {
   error "macros: a macro matches two groups"
 }
 
-# the channel holds about five hold buffers for each data, address and control input of both macros
-proc channel_width {left right height} {
+# the channel holds about five hold buffers for each data, address and control input of the macros on it
+proc channel_width {names height} {
   global block dbu macro_halo hold_buffers_per_input hold_buffer channel_density min_channel site_width
   set buffer [[ord::get_db] findMaster $hold_buffer]
   set buffer_area [expr {double([$buffer getWidth]) * [$buffer getHeight] / $dbu / $dbu}]
   set inputs 0
-  foreach name [list $left $right] {
+  foreach name $names {
     foreach mterm [[[$block findInst $name] getMaster] getMTerms] {
       if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && [$mterm getName] ne "clk"} {
         incr inputs
@@ -68,24 +63,34 @@ proc macro_size {name} {
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
-# a row from x eastwards; pins face east on the left macro of a pair and west on the right one
-proc place_row {names x edge} {
+# A row of mirrored pairs from x eastwards: the left macro of a pair has its pins on the east edge and
+# the right one on the west edge, so that both face a shared channel. A lone macro at the end of a row
+# faces the middle of the block across a channel of its own.
+proc place_row {names x edge side} {
   global core_top core_bottom
-  if {$edge eq "north"} {
-    set orient_left MY
-    set orient_right R0
-  } else {
-    set orient_left R180
-    set orient_right MX
-  }
+  set pins_east [expr {$edge eq "north" ? "MY" : "R180"}]
+  set pins_west [expr {$edge eq "north" ? "R0" : "MX"}]
   foreach {left right} $names {
     lassign [macro_size $left] width height
     set y [expr {$edge eq "north" ? $core_top - $height : $core_bottom}]
-    set channel [channel_width $left $right $height]
-    place_macro -macro_name $left -location [list $x $y] -orientation $orient_left
+    if {$right eq ""} {
+      set channel [channel_width [list $left] $height]
+      if {$side eq "east"} {
+        set x [expr {$x + $channel}]
+        place_macro -macro_name $left -location [list $x $y] -orientation $pins_west
+        set x [expr {$x + $width}]
+      } else {
+        place_macro -macro_name $left -location [list $x $y] -orientation $pins_east
+        set x [expr {$x + $width + $channel}]
+      }
+      puts [format "macros: single %s, channel %.3f um" $left $channel]
+      continue
+    }
+    set channel [channel_width [list $left $right] $height]
+    place_macro -macro_name $left -location [list $x $y] -orientation $pins_east
     set x [expr {$x + $width + $channel}]
     lassign [macro_size $right] width height
-    place_macro -macro_name $right -location [list $x $y] -orientation $orient_right
+    place_macro -macro_name $right -location [list $x $y] -orientation $pins_west
     set x [expr {$x + $width}]
     puts [format "macros: pair %s %s, channel %.3f um" $left $right $channel]
   }
@@ -96,17 +101,24 @@ proc row_width {names} {
   set total 0.0
   foreach {left right} $names {
     lassign [macro_size $left] width height
-    set total [expr {$total + $width + [channel_width $left $right $height] + [lindex [macro_size $right] 0]}]
+    set pair [list $left]
+    if {$right ne ""} {
+      lappend pair $right
+      set width [expr {$width + [lindex [macro_size $right] 0]}]
+    }
+    set total [expr {$total + $width + [channel_width $pair $height]}]
   }
   return $total
 }
 
+# rows: tags north and dirty and in-flight banks south in the west; queues north and staging banks
+# south in the east, over the ddr_ pins
 set west_start [expr {$core_left + $edge_column}]
 set east_end [expr {$core_right - $edge_column}]
-set west_north_end [place_row $members(tags) $west_start north]
-set west_south_end [place_row [concat $members(dirty) $members(flight)] $west_start south]
-place_row $members(queues) [expr {$east_end - [row_width $members(queues)]}] north
-place_row $members(staging) [expr {$east_end - [row_width $members(staging)]}] south
+set west_north_end [place_row $members(tags) $west_start north west]
+set west_south_end [place_row [concat $members(dirty) $members(flight)] $west_start south west]
+place_row $members(queues) [expr {$east_end - [row_width $members(queues)]}] north east
+place_row $members(staging) [expr {$east_end - [row_width $members(staging)]}] south east
 
 # the halo is a hard placement blockage, so that global placement keeps cells out of it as well
 set halo [expr {int(round($macro_halo * $dbu))}]

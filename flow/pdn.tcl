@@ -20,15 +20,16 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# macro grids: two M5 straps across each macro join its M4 supply pins, and M6 stays sparse over
-# the macros to leave its tracks for the fabric bus
+# macro grids: two M5 strap pairs across each macro join its M4 supply pins to the core grid's M6 and
+# M8 straps; over the macros M6 carries only the core grid's straps, about 6% of its tracks, and the
+# rest is left to the fabric bus
+set strap_pair [expr {2 * 0.12 + 0.072}]
 foreach master $macro_masters {
   set width [expr {double([[[ord::get_db] findMaster $master] getWidth]) / $dbu}]
   define_pdn_grid -name $master -macro -cells $master -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
   add_pdn_stripe -grid $master -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$width / 2}] \
-    -offset [expr {$width / 4 - 0.1}]
-  add_pdn_stripe -grid $master -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 4.0
+    -offset [expr {($width / 2 - $strap_pair) / 2}]
   add_pdn_connect -grid $master -layers {M4 M5}
   add_pdn_connect -grid $master -layers {M5 M6}
   add_pdn_connect -grid $master -layers {M5 M8} -cut_pitch 0.114

@@ -1,8 +1,3 @@
-# pins by interface and edge, bit order within each bus
-# fab_in[i] and fab_out[i] share a height and spread over the whole east and west edges, so that
-# every fabric bit crosses the block straight; the other pins of those edges take the free tracks
-# nearest the logic band between the macro rows
-
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
@@ -88,7 +83,7 @@ proc band_centre {half} {
 
 # the nearest free tracks to a centre, in ascending order
 proc nearest {free centre count} {
-  set ranked [lsort -real -command [list apply {{centre a b} {
+  set ranked [lsort -command [list apply {{centre a b} {
     expr {abs($a - $centre) < abs($b - $centre) ? -1 : (abs($a - $centre) > abs($b - $centre) ? 1 : ($a < $b ? -1 : 1))}
   }} $centre] $free]
   if {[llength $ranked] < $count} {
@@ -98,6 +93,9 @@ proc nearest {free centre count} {
 }
 
 # fabric bus, west in and east out at one height per bit
+# fab_in[i] and fab_out[i] share a height and spread over the whole edge, so that every fabric bit
+# crosses the block straight; the other pins of these edges take the free tracks nearest the logic
+# band between the macro rows
 set fabric_in [ports {fab_in*}]
 set fabric_out [ports {fab_out*}]
 set side_tracks [tracks $pin_layer_horizontal y [expr {$core_bottom + 0.5}] [expr {$core_top - 0.5}]]

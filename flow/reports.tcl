@@ -23,10 +23,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     set kind tap
   } elseif {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} {
     set kind sequential
-  } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master] && [regexp {^(load_slew|wire|max_cap|max_length|fanout|rebuffer|split|hold|clkbuf|delay|input|output|place)} [$inst getName]]} {
-    set kind repair
-  } elseif {[regexp {^(BUF|INV|HB)} $master] && [regexp {^clk} [$inst getName]]} {
+  } elseif {[regexp {^clk(buf|load|macro)} [$inst getName]]} {
     set kind clock
+  } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master] && ![regexp {^(_|u_)} [$inst getName]]} {
+    set kind repair
   } else {
     set kind logic
   }

@@ -20,7 +20,9 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# repair margins, and the share of failing endpoints that setup repair works on (the worst path is always repaired)
+# repair margins; setup repair works on a share of the failing endpoints (the worst path is always
+# repaired) and stops after a number of moves, which bounds its run time while the RTL misses the period
 set setup_margin 0
 set hold_margin 10
 set repair_tns_percent 5
+set repair_moves 600

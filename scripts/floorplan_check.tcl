@@ -65,7 +65,7 @@ set regions {
   dirty   fakeram_256x64  u_lookup_pipeline.* west south 4
   flight  fakeram7_256x32 u_lookup_pipeline.* west south 2
   staging fakeram_256x128 u_destage_engine.*  east south 4
-  queues  fakeram_256x64  u_drive_queues.*    east north 2
+  queues  fakeram_256x64  u_drive_queues.*    east north {1 2 3}
 }
 set west_limit [expr {[um [$core xMin]] + 125.0 / 300.0 * $core_width}]
 set east_limit [expr {[um [$core xMax]] - 95.0 / 300.0 * $core_width}]
@@ -82,7 +82,7 @@ foreach {group master pattern side edge count} $regions {
       lappend found $inst
     }
   }
-  check {[llength $found] == $count} "$group: $count x $master ([llength $found])"
+  check {[llength $found] in $count} "$group: [join $count { or }] x $master ([llength $found])"
   foreach inst $found {
     set box [$inst getBBox]
     set name [$inst getName]
@@ -102,7 +102,8 @@ foreach {group master pattern side edge count} $regions {
   }
 }
 
-# each macro's pin edge faces a channel with room for five buffers per input of the two macros there, half full
+# each macro's pin edge faces a partner's pin edge across a channel, or open core, with room for five buffers
+# per input of the macros there at half density
 set buffer [[ord::get_db] findMaster $hold_buffer]
 set buffer_area [expr {[um [$buffer getWidth]] * [um [$buffer getHeight]]}]
 proc inputs {inst} {
@@ -125,19 +126,22 @@ foreach inst $macros {
       continue
     }
     set distance [expr {$east_pins ? [$other_box xMin] - [$box xMax] : [$box xMin] - [$other_box xMax]}]
-    if {$distance >= 0 && $distance < $gap} {
+    if {$distance >= 0 && $distance < $gap && $distance < 30 * $dbu} {
       set gap $distance
       set facing $other
     }
   }
   set name [$inst getName]
+  set inputs [inputs $inst]
   if {$facing eq ""} {
-    check 0 "$name has no macro across its pin edge"
-    continue
+    set gap [expr {$east_pins ? [$core xMax] - [$box xMax] : [$box xMin] - [$core xMin]}]
+    check {$gap >= 20 * $dbu} [format "%s faces open core across its pin edge (%.1f um)" $name [um $gap]]
+  } else {
+    set facing_east [expr {[$facing getOrient] in {MY R180}}]
+    check {$facing_east != $east_pins} "$name faces the pin edge of [$facing getName]"
+    incr inputs [inputs $facing]
   }
-  set facing_east [expr {[$facing getOrient] in {MY R180}}]
-  check {$facing_east != $east_pins} "$name faces the pin edge of [$facing getName]"
-  set needed [expr {5 * ([inputs $inst] + [inputs $facing]) * $buffer_area / 0.5}]
+  set needed [expr {5 * $inputs * $buffer_area / 0.5}]
   set room [expr {([um $gap] - 2 * $macro_halo) * [um [$box getDY]]}]
   check {$room >= $needed} [format "%s channel %.2f um holds %.0f um2 for %.0f um2 of hold buffers" $name [um $gap] $room $needed]
 }

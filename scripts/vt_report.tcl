@@ -19,6 +19,9 @@ proc classify {master} {
   if {[regexp {^fakeram} $master]} {
     return macro
   }
+  if {[regexp {^VIA_} $master]} {
+    return via
+  }
   return unknown
 }
 
@@ -171,7 +174,7 @@ foreach file $argv {
     }
   }
 
-  set counts [dict create RVT 0 LVT 0 SLVT 0 SRAM 0 macro 0 physical 0 unknown 0]
+  set counts [dict create RVT 0 LVT 0 SLVT 0 SRAM 0 macro 0 physical 0 via 0 unknown 0]
   foreach master $masters {
     set class [classify $master]
     dict incr counts $class
@@ -187,7 +190,7 @@ foreach file $argv {
     set share [expr {$standard ? 100.0 * [dict get $counts $class] / $standard : 0.0}]
     puts [format "  %-10s %8d %7.1f%%" $class [dict get $counts $class] $share]
   }
-  foreach class {macro physical unknown} {
+  foreach class {macro physical via unknown} {
     puts [format "  %-10s %8d" $class [dict get $counts $class]]
   }
 

@@ -1,0 +1,24 @@
+source flow/config.tcl
+set input_db $results/cts.odb
+source flow/load.tcl
+set ::clock_tree_built 1
+source flow/timing.tcl
+
+# signals on M2 to M7 only
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+
+# repair once more on global-route parasitics
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_iterations $repair_moves
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+global_connect
+
+write_db $results/global_route.odb
+
+estimate_parasitics -global_routing
+set stage global_route
+source flow/reports.tcl
