@@ -49,6 +49,18 @@ module lite_master (
 
   event lite_edge;
 
+  // lite outputs change only at lite edges: the values seen at a lite edge are
+  // those seen at the core edge before it
+  logic [41:0] outputs_before;
+  int settled = 0;
+
+  always @(posedge core_clk) begin
+    if (lite_phase && settled > 4 && melkweg_wc_tb.armed && {lite_awready, lite_wready, lite_arready, lite_bvalid, lite_rvalid, lite_bresp, lite_rresp, lite_rdata} !== outputs_before)
+      melkweg_wc_tb.fail("lite: an output changed between lite edges");
+    outputs_before = {lite_awready, lite_wready, lite_arready, lite_bvalid, lite_rvalid, lite_bresp, lite_rresp, lite_rdata};
+    settled = (core_rst_n && lite_rst_n) ? settled + 1 : 0;
+  end
+
   // a lite edge is a core edge that ends a cycle with lite_phase high
   always @(posedge core_clk) begin
     if (lite_phase) begin
