@@ -519,12 +519,34 @@ module destage_engine
   logic [ENTRY_W-1:0]  error_entry;
   logic                abort_now;
 
+  logic                beat_valid;
+  logic [BEAT_W-1:0]   beat_data;
+  logic [1:0]          beat_resp;
+  logic                beat_last;
+
   // a burst is issued only when its staging space is free, so every beat can be taken
   assign ddr_rready = 1'b1;
-  assign read_fire = ddr_rvalid & (burst_count != 2'd0);
+
+  // R beats are registered once before the staging write, because the port budget and the
+  // macro's setup leave too little of the cycle for the write data
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= ddr_rvalid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data <= ddr_rdata;
+    beat_resp <= ddr_rresp;
+    beat_last <= ddr_rlast;
+  end
+
+  assign read_fire = beat_valid & (burst_count != 2'd0);
   assign read_bank = burst_bank[0];
-  assign burst_end = read_fire & ddr_rlast;
-  assign read_error = read_fire & (ddr_rresp != 2'b00);
+  assign burst_end = read_fire & beat_last;
+  assign read_error = read_fire & (beat_resp != 2'b00);
   assign error_entry = bank_entry[read_bank];
   assign abort_now = read_error & ~entry_aborted[error_entry];
 
@@ -652,7 +674,7 @@ module destage_engine
       .enable(fill | send),
       .write(fill),
       .address(fill ? {burst_half[0], read_beat} : beat_index),
-      .write_data(ddr_rdata[(macro%2)*128 +: 128]),
+      .write_data(beat_data[(macro%2)*128 +: 128]),
       .read_data(stage_data[macro])
     );
   end

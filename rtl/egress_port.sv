@@ -176,7 +176,6 @@ module egress_port
         out_slot[index] <= '0;
         out_first[index] <= 1'b0;
         out_last[index] <= 1'b0;
-        out_command[index] <= '0;
       end
     end else begin
       for (int index = 0; index < OUT_DEPTH; index++) begin
@@ -189,9 +188,23 @@ module egress_port
             out_first[index] <= data_candidate.first;
             out_last[index] <= data_candidate.last;
           end
-          if (command_go) begin
-            out_command[index] <= command_head;
-          end
+        end
+      end
+    end
+  end
+
+  // The queue head is copied into the free entry whenever one is queued, blocked or not, so
+  // the ordering compare reaches only the valid bits. A copy that is not pushed is never read
+  // as a command, since its command valid bit stays low.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int index = 0; index < OUT_DEPTH; index++) begin
+        out_command[index] <= '0;
+      end
+    end else begin
+      for (int index = 0; index < OUT_DEPTH; index++) begin
+        if (load && command_count != 3'd0 && out_write == 1'(index)) begin
+          out_command[index] <= command_head;
         end
       end
     end

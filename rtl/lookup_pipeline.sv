@@ -117,6 +117,7 @@ module lookup_pipeline
   logic                  a_valid;
   logic [1:0]            a_kind;
   logic [SET_W-1:0]      a_set;
+  logic [3:0]            a_tag_bank;
   logic [WAY_W-1:0]      a_way;
   logic                  a_forward_set;
   logic                  a_forward_word;
@@ -238,6 +239,7 @@ module lookup_pipeline
     if (granted) begin
       a_kind <= grant_kind;
       a_set <= grant_set;
+      a_tag_bank <= 4'b0001 << grant_set[1:0];
       a_way <= upd_valid ? upd_way : clm_way;
       a_forward_set <= a_valid & (a_set == grant_set);
       a_forward_word <= a_valid & (a_set[8:0] == grant_set[8:0]);
@@ -330,7 +332,18 @@ module lookup_pipeline
   logic [WAYS-1:0]       oldest_clean;
   logic [WAYS-1:0]       oldest_claimable;
 
-  assign tag_word = a_forward_set ? d_tag_word : tag_read[a_set[1:0]];
+  // The tag bank is selected by its own one-hot register, so the select does not share
+  // a_set's buffer tree with the dirty and flight words.
+  logic [127:0]          tag_bank_word;
+
+  always_comb begin
+    tag_bank_word = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      tag_bank_word = tag_bank_word | ({128{a_tag_bank[bank]}} & tag_read[bank]);
+    end
+  end
+
+  assign tag_word = a_forward_set ? d_tag_word : tag_bank_word;
   assign dirty_word = a_forward_set ? d_dirty_word : dirty_read[a_set[1:0]];
   assign flight_word = a_forward_word ? d_flight_word : flight_read[a_set[0]];
 

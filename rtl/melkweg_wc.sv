@@ -81,6 +81,7 @@ module melkweg_wc
   logic lite_clk;
   logic lite_enable_q;
   logic core_rst_async_n;
+  logic core_rst_lite_async_n;
   logic rst_n;
   logic lite_rst_async_n;
   logic lite_rst_n_q;
@@ -98,6 +99,7 @@ module melkweg_wc
     .lite_enable_q(lite_enable_q),
     .core_rst_async_n(core_rst_async_n),
     .core_rst_n_q(rst_n),
+    .core_rst_lite_async_n(core_rst_lite_async_n),
     .lite_rst_async_n(lite_rst_async_n),
     .lite_rst_n_q(lite_rst_n_q),
     .fab_rst_n_q(fab_rst_n_q)
@@ -188,7 +190,7 @@ module melkweg_wc
     .lite_rst_async_n(lite_rst_async_n),
     .core_clk(core_clk),
     .rst_n_q(rst_n),
-    .core_rst_async_n(core_rst_async_n),
+    .core_rst_async_n(core_rst_lite_async_n),
     .lite_enable_q(lite_enable_q),
     .lite_awvalid(lite_awvalid),
     .lite_awready(lite_awready),

@@ -170,8 +170,14 @@ module melkweg_wc_tb;
   end
 
   // lite_phase is high in every other core cycle, the one that ends at a lite clock edge
+  // a phase slip holds lite_phase for one extra cycle; the block must follow the new phase
+  logic phase_slip = 0;
+
   always @(negedge core_clk)
-    lite_phase <= !lite_phase;
+    if (phase_slip)
+      phase_slip <= 0;
+    else
+      lite_phase <= !lite_phase;
 
   always @(posedge core_clk)
     cycle <= cycle + 1;
@@ -1642,6 +1648,8 @@ module melkweg_wc_tb;
     logic [63:0] rsp;
 
     bring_up(1, 5);
+    phase_slip = 1;
+    repeat (8) @(posedge core_clk);
     lite_expect(MEMBERS, 32'h1f, 5, "MEMBERS");
     for (int i = 0; i < num_drives; i++)
       lite_expect(MEMBER + 4 * i, 32'h1f, member_table[i], "MEMBER");
