@@ -20,7 +20,7 @@ export TERM ?= dumb
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all setup synth floorplan global-place place cts global-route route final gds model signoff ci ci-flow \
+.PHONY: all setup synth floorplan global-place place cts global-route route final gds views model signoff ci ci-flow \
   floorplan-check chain-flush passthrough-check vt-report clean FORCE
 
 OPENROAD = openroad -exit -no_init
@@ -141,6 +141,13 @@ $(BUILD)/final.gds: $(BUILD)/gds.hash
 	  CELL_GDS="$(abspath $(wildcard $(PLATFORM)/gds/*.gds))" \
 	  klayout -zz -r flow/gds.py 2>&1 | tee $(LOGS)/gds.log
 	tclsh scripts/vt_report.tcl $(BUILD)/final.def $@ | tee $(BUILD)/reports/vt_final.txt
+
+# hand-off views: timing models at each corner, the abstract and the constraints
+views: $(BUILD)/final.odb
+	for corner in ss tt ff; do \
+	  CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
+	done
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/
 
 # the whole block to GDS, then sign-off and the project's own checks
 signoff: $(BUILD)/final.gds

@@ -7,8 +7,15 @@ source flow/timing.tcl
 # the routing layers come from set_routing_layers in the timing setup
 detailed_route -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1
 
-# filler and decap in the gaps, supplies joined again
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# filler and decap in the gaps, in both flavours, since a gap between LVT cells needs an LVT filler to keep
+# its implant continuous
+set fillers {}
+foreach vt {R L} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement
 

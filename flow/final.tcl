@@ -10,6 +10,9 @@ write_def $results/final.def
 write_verilog $results/final.v
 write_verilog -include_pwr_gnd $results/final_power.v
 
+# the kit's technology LEF has no antenna rules, so this records that nothing was checked against them
+check_antennas -report_file $reports/antenna.txt
+
 # parasitics from the kit's extraction rules, one set for every corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

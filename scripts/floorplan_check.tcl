@@ -163,12 +163,37 @@ foreach inst $macros {
   }
   check {$intruders == 0} "[$inst getName] keeps rows $macro_halo um away ($intruders rows inside)"
 }
+# the keep-out as a hard placement blockage over each macro and its halo
+foreach inst $macros {
+  set box [$inst getBBox]
+  set halo [expr {int(round($macro_halo * $dbu))}]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {![$blockage isSoft] && [$area xMin] <= [$box xMin] - $halo && [$area yMin] <= [$box yMin] - $halo &&
+        [$area xMax] >= [$box xMax] + $halo && [$area yMax] >= [$box yMax] + $halo} {
+      set covered 1
+    }
+  }
+  check {$covered} "[$inst getName] has a hard placement blockage over its halo"
+}
+
+# cells in a keep-out are judged once placement is legal, since global placement lets cells overlap edges
+set row_heights [dict create]
+foreach row [$block getRows] {
+  dict set row_heights [lindex [$row getOrigin] 1] 1
+}
+set legal 1
 set intruders 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} {
     continue
   }
   set box [$inst getBBox]
+  if {![dict exists $row_heights [$box yMin]]} {
+    set legal 0
+    break
+  }
   foreach macro $macros {
     set macro_box [$macro getBBox]
     set halo [expr {int(round($macro_halo * $dbu))}]
@@ -178,7 +203,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-check {$intruders == 0} "no standard cell within a macro's keep-out ($intruders)"
+if {$legal} {
+  check {$intruders == 0} "no standard cell within a macro's keep-out ($intruders)"
+} else {
+  puts "NOTE placement is not legalized yet; cells in keep-outs are judged by the rows and blockages above"
+}
 
 # pins by interface and edge
 set sides {
