@@ -104,7 +104,9 @@ report_clock_skew > $reports/cts_skew.txt
 # setup at the slow corner, then hold at the fast one
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_iterations $repair_moves
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-detailed_placement
+
+# some of the ~3,000 hold buffers find no legal site within the default displacement (DPL-0036)
+detailed_placement -max_displacement {500 100}
 check_placement -verbose
 global_connect
 

@@ -10,11 +10,16 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-M7 0.15
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
-# repair once more on global-route parasitics
+# repair once more on global-route parasitics: the fabric bits run about 280 um over the macros, and
+# every port gets its own buffer
 estimate_parasitics -global_routing
+buffer_ports -inputs -outputs
+repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_iterations $repair_moves
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-detailed_placement
+
+# some of the ~3,000 hold buffers find no legal site within the default displacement (DPL-0036)
+detailed_placement -max_displacement {500 100}
 global_route -start_incremental
 global_route -end_incremental
 global_connect
