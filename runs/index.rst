@@ -75,3 +75,14 @@ every figure rests on the typical-only SRAM views derated by 10%, so they are es
      - -
      - 40,146 placed, 47,154 with tree and hold buffers
      - 5,133 (synthesis, after scan swap)
+   * - r06_main_run
+     - f4cec65
+     - 12
+     - GDS, detailed route clean
+     - -170.2 (extracted)
+     - -34.8
+     - -87.8 (extracted)
+     - 0
+     - 0 (router)
+     - 53,882 and fill
+     - 5,863 (after scan swap)
