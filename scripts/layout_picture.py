@@ -13,9 +13,8 @@ cell_view = view.load_layout(gds, 0)
 layout = view.cellview(cell_view).layout()
 view.max_hier()
 
-# metal and via layers of the asap7 map, lower ones fainter
-shown = {19: "#9e9e9e", 20: "#5c8fd6", 30: "#d65c5c", 40: "#5cb85c", 50: "#d6a35c", 60: "#8e5cd6", 70: "#3fb0b0",
-         80: "#e0c030", 90: "#c03080"}
+# cell rows and local wiring, the upper signal layer and the power mesh; M4 to M6 would hide the rest
+shown = {19: "#b0b0b0", 20: "#5c8fd6", 30: "#d65c5c", 70: "#3fb0b0", 80: "#e0c030", 90: "#c03080"}
 for properties in view.each_layer():
     info = properties.source_layer
     color = shown.get(info)
