@@ -320,8 +320,8 @@ Findings of models, testbench and flow
      - One mapper whose input is selected by the slot phase, host stripe in
        grant cycles and destage stripe in W cycles, with the member-count
        settings registered inside.
-     - runs mapping and workload (swapping the phase fails both), placed
-       timing of the main run not in yet
+     - runs mapping and workload (swapping the phase fails both); no path
+       between mapper stages is among the failing paths of runs r06 and r07
    * - F10
      - The balancer's distance compare, the copy choice, the lowest free slot
        and the slot state update ran in one W cycle, about 50 gates and

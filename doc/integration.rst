@@ -220,8 +220,8 @@ measured drop.
 ============== ======================================
 rail           block drop
 ============== ======================================
-VDD            not yet measured (first routed run)
-VSS            not yet measured (first routed run)
+VDD            7.9% (55.4 mV), run r06, over the limit of 2.5%
+VSS            6.4% (44.5 mV), run r06, over the limit of 2.5%
 ============== ======================================
 
 The block's drop rests on estimated macro powers (melkweg_wc Specification,

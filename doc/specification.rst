@@ -148,24 +148,24 @@ and no logic is added or removed to meet the figure.
 The first count, at 16 drives, gave about 700 synthesized cells a drive and
 set the lever to 8. One stripe mapper then replaced the two planned
 instances, and the count at 8 drives showed about 800 placed cells a drive,
-so NUM_DRIVES is 12. The figures below come from the flow's runs. Those at 12
-drives are entered from the main run.
+so NUM_DRIVES is 12. The figures below come from the flow's runs (runs r02,
+r03, r05 and r06 of the runs table).
 
 ================================= ============== ============== ==============
 cells                             16 drives      8 drives       12 drives
 ================================= ============== ============== ==============
-synthesized, macros included      48,932         34,320         from the main
-                                                                run
-placed, without taps              63,346         40,146         from the main
-                                                                run
-with clock tree and hold repair   71,657         47,154         from the main
-                                                                run
+synthesized, macros included      48,932         34,320         38,870
+placed, without taps              63,346         40,146         45,084
+with clock tree and hold repair   71,657         47,154         52,415
 macros                            16             15             16
 ================================= ============== ============== ==============
 
 The count at 16 drives is from the first synthesis and placement and a trial
 clock tree, with two stripe mappers. The count at 8 drives is from a run with
-one mapper, in which the last row also includes a bounded setup repair.
+one mapper, in which the last row also includes a bounded setup repair. The
+count at 12 drives is from run r06, whose routed database holds 53,866 cells
+as placed (sign-off's count, without taps and fill). The planned size of about
+50,000 cells as placed is therefore corrected to about 54,000 at 12 drives.
 
 Normal operation
 ================
@@ -484,8 +484,7 @@ are tied off until insertion.
 chain figure        value
 =================== ================================================
 fabric chain length 384
-core chain length   from the main run's scan report at 12 drives
-                    (426 and 427 in the run at 8 drives)
+core chain length   495 or 496 (run r06, 6,439 flops on 13 chains)
 =================== ================================================
 
 Clocks
@@ -597,13 +596,14 @@ item                                        area
 6 x fakeram_256x64, 16.72 x 42 um           4,213 um2
 2 x fakeram7_256x32, 8.36 x 42 um           702 um2
 macros                                      16,152 um2
-standard cells after the scan swap          from the main run at 12
-                                            drives (5,133 um2 at 8
-                                            drives)
+standard cells after the scan swap          5,863 um2 (run r06)
 =========================================== ===========================
 
-The outline is a 2:1 rectangle, long side east-west, fixed at RTL freeze from
-the synthesized design. The core area is the macro area plus the standard
+The RTL was frozen at commit f4cec65 for the first full pass (run r06). One
+later change (commit c8f7049) has its reason in the r06 timing reports, and
+any further change needs a reason from a report, a review finding or a failing
+test. The outline is a 2:1 rectangle, long side east-west, fixed at RTL freeze
+from the synthesized design. The core area is the macro area plus the standard
 cell area after the scan swap, divided by the starting utilization of 52%.
 The die is the 2:1 rectangle around a core inset of 1.08 um. Rows are then
 added until the top of the core lies on the 0.048 um M4 pitch, because the
@@ -613,9 +613,9 @@ tracks, so the utilization starts at 51% to 52%.
 =================== =========================================
 final figure        value
 =================== =========================================
-core width          from the main run (285.12 um at 8 drives)
-core height         from the main run (141.48 um at 8 drives)
-utilization         from the main run (51.0% at 8 drives)
+core width          293.76 um (die 295.92 um)
+core height         145.80 um, 540 rows (die 147.96 um)
+utilization         51.4% at the start (run r06)
 =================== =========================================
 
 Regions
@@ -828,5 +828,5 @@ port register skew     port registers near their clock's mean arrival (not
 The testbench has these known gaps. Its back end keeps one discard flag for
 each drive, so a second RESET before the first RESET_ACK is not exercised, and
 no run combines a DDR read error with a drive reset on the same entry. Figures
-marked as coming from a run are entered again from the main run. Every other
-figure in this document is a derivation or an estimate.
+marked with a run come from that run of the runs table. Every other figure in
+this document is a derivation or an estimate.
