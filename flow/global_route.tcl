@@ -4,16 +4,18 @@ source flow/load.tcl
 set ::clock_tree_built 1
 source flow/timing.tcl
 
+# every port gets its own buffer, legalized before routing
+buffer_ports -inputs -outputs
+detailed_placement -max_displacement {500 100}
+
 # signals on M2 to M7 only; M2, crowded with pin access, is derated more than the kit's 0.25 and the
 # upper layers less, which took global routing from 28 to 15 congestion passes
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-M7 0.15
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
-# repair once more on global-route parasitics: the fabric bits run about 280 um over the macros, and
-# every port gets its own buffer
+# repair once more on global-route parasitics, since the fabric bits run about 280 um over the macros
 estimate_parasitics -global_routing
-buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_iterations $repair_moves
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
