@@ -86,3 +86,14 @@ every figure rests on the typical-only SRAM views derated by 10%, so they are es
      - 0 (router)
      - 53,882 and fill
      - 5,863 (after scan swap)
+   * - r07_timing_fixes
+     - c8f7049
+     - 12
+     - detailed routing (in progress at this record)
+     - -12.9 (tree), -0.1 (global route)
+     - -0.1 (tree)
+     - +10.0 (global route)
+     - 0
+     - -
+     - 56,709 at global route
+     - -
