@@ -97,3 +97,14 @@ every figure rests on the typical-only SRAM views derated by 10%, so they are es
      - -
      - 56,709 at global route
      - -
+   * - r08_grid_trial
+     - f4cec65 (r06 database)
+     - 12
+     - grid and tree trials to global route
+     - -
+     - -
+     - -
+     - 0
+     - M6.W.2 348 to 0 on the grid layers
+     - -
+     - -
