@@ -89,7 +89,7 @@ every figure rests on the typical-only SRAM views derated by 10%, so they are es
    * - r07_timing_fixes
      - c8f7049
      - 12
-     - detailed routing (in progress at this record)
+     - detailed routing, not converged (27,672 violations after 3 passes)
      - -12.9 (tree), -0.1 (global route)
      - -0.1 (tree)
      - +10.0 (global route)

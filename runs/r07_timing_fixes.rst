@@ -50,6 +50,8 @@ bank select into the victim choice (-12.4 ps). The core is the same as in r06 (2
 start of 51.6%. Global routing reached zero overflow with M2 at 39.6% and M6 at 31.7%. The cell count grew
 by 1,113 port buffers and 434 slew buffers on routed lengths.
 
-Detailed routing started with 162,307 violations after the first pass, against 21,416 in r06, and 30,352
-after the second; the port buffers along the east and west edges are the likely cause (not yet
-confirmed).
+Detailed routing did not converge within the session: 162,307 violations after the first pass, 30,352
+after the second and 27,672 after the third, against 21,416, 2,712 and 1,708 in r06. The changes since
+r06 that add cells at the block edges (1,113 port buffers, and 259 registers with their hold buffers
+behind the DDR read pins) are the suspects; no violation report was read, so the cause is not
+confirmed. There is no final database and no sign-off run of r07.

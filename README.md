@@ -22,9 +22,9 @@ estimates.
 
 | target | specification | measured | from | state |
 |---|---|---|---|---|
-| setup at SS with 5% OCV, mode func | slack >= 0 at 900 MHz | -155.7 ps (DDR read beats into the staging macros), -111.7 ps on lite_awready | r06 sign-off | open, fixed in RTL c8f7049, not yet re-run |
+| setup at SS with 5% OCV, mode func | slack >= 0 at 900 MHz | -155.7 ps signed (DDR read beats into the staging macros, lite_awready); -0.1 ps in the flow at global route with the fixes of c8f7049 | r06 sign-off; r07 global route | open |
 | setup, mode shift (100 MHz) | slack >= 0 | +1,121.7 ps | r06 sign-off | met |
-| hold at SS and FF, both modes | slack >= 0 | -88.4 ps (SS), -88.0 ps (FF), DDR read beats into the staging macros | r06 sign-off | open, fixed in RTL c8f7049 |
+| hold at SS and FF, both modes | slack >= 0 | -88.4 ps (SS), -88.0 ps (FF) signed, DDR read beats into the staging macros; +10.0 ps at FF in the flow at global route with c8f7049 | r06 sign-off; r07 global route | open |
 | no SLVT in netlist, DEF and GDS | 0 cells | 0 in synth.v, final.def and final.gds | r06 Vt report | met |
 | RVT share of standard cells | >= 25% | 95.8% (51,608 RVT, 2,258 LVT) | r06 Vt report of the GDS | met |
 | command to admit or stall response | <= 6 cycles | 5 (4 or 5 with the slot phase) | bench, run workload | met |
@@ -40,6 +40,12 @@ estimates.
 | scan | 16 chains, 3 fabric of 384, 13 core within 10% | 16 chains, 7,591 flops flushed | chain flush on r06 | met |
 | size | about 50,000 cells as placed | 53,866 placed at NUM_DRIVES 12 (38,870 at synthesis) | r06 sign-off | planned size corrected in the specification |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | 11 of 11 runs, 99.4% lines, 98.8% branches, 26 of 30 and 17 of 20 | CI checks on the current RTL | met |
+
+Run r07 ([runs/r07_timing_fixes.rst](runs/r07_timing_fixes.rst)) takes the RTL of commit c8f7049 to -12.9 ps
+after the clock tree and -0.1 ps at global route, but its detailed routing did not converge within the
+session (27,672 violations after the third pass, against 1,708 in r06), so it has no sign-off run yet.
+The causes and tested fixes of the IR drop, the M6.W.2 markers and the slow clock pins are in
+[runs/r08_grid_trial.rst](runs/r08_grid_trial.rst) and are not yet in the flow.
 
 The block is **not signed off**: the items open in [signoff/pending](signoff/pending) are listed there with
 their figures, and the last whole `signoff run` ended with SIGNOFF FAIL: its remaining misses are setup and hold slack, IR drop, one DRC rule, clock slew on two fabric flops and slew on the fabric's stage-2 inputs (the other failures were rows left in the pending list, since removed).
