@@ -3,10 +3,7 @@ set input_db $results/cts.odb
 source flow/load.tcl
 set ::clock_tree_built 1
 source flow/timing.tcl
-
-# every port gets its own buffer, legalized before routing
-buffer_ports -inputs -outputs
-detailed_placement -max_displacement {500 100}
+source flow/memory_hold.tcl
 
 # signals on M2 to M7 only; M2, crowded with pin access, is derated more than the kit's 0.25 and the
 # upper layers less, which took global routing from 28 to 15 congestion passes
@@ -28,6 +25,7 @@ global_connect
 
 write_db $results/global_route.odb
 
+unset_clock_uncertainty -hold $memory_clock_pins
 estimate_parasitics -global_routing
 set stage global_route
 source flow/reports.tcl

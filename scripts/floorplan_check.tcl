@@ -70,9 +70,11 @@ set regions {
 set west_limit [expr {[um [$core xMin]] + 125.0 / 300.0 * $core_width}]
 set east_limit [expr {[um [$core xMax]] - 95.0 / 300.0 * $core_width}]
 set macros {}
+set group_of [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
+    dict set group_of [$inst getName] none
   }
 }
 foreach {group master pattern side edge count} $regions {
@@ -84,6 +86,7 @@ foreach {group master pattern side edge count} $regions {
   }
   check {[llength $found] in $count} "$group: [join $count { or }] x $master ([llength $found])"
   foreach inst $found {
+    dict set group_of [$inst getName] $group
     set box [$inst getBBox]
     set name [$inst getName]
     set orient [$inst getOrient]
@@ -133,7 +136,10 @@ foreach inst $macros {
   }
   set name [$inst getName]
   set inputs [inputs $inst]
-  if {$facing eq ""} {
+  if {$facing eq "" && [dict get $group_of $name] ne "queues"} {
+    check 0 "$name has no macro across its pin edge"
+    continue
+  } elseif {$facing eq ""} {
     set gap [expr {$east_pins ? [$core xMax] - [$box xMax] : [$box xMin] - [$core xMin]}]
     check {$gap >= 20 * $dbu} [format "%s faces open core across its pin edge (%.1f um)" $name [um $gap]]
   } else {
