@@ -108,3 +108,14 @@ every figure rests on the typical-only SRAM views derated by 10%, so they are es
      - M6.W.2 348 to 0 on the grid layers
      - -
      - -
+   * - r09_grid_and_ports
+     - c8f7049
+     - 12
+     - detailed routing, not converged (8,948 violations after 9 passes)
+     - -28.3 (tree), -9.0 (global route)
+     - -0.02 (global route)
+     - +10.0 (global route)
+     - 0
+     - -
+     - 64,028 at global route with taps
+     - -

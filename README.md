@@ -45,7 +45,11 @@ Run r07 ([runs/r07_timing_fixes.rst](runs/r07_timing_fixes.rst)) takes the RTL o
 after the clock tree and -0.1 ps at global route, but its detailed routing did not converge within the
 session (27,672 violations after the third pass, against 1,708 in r06), so it has no sign-off run yet.
 The causes and tested fixes of the IR drop, the M6.W.2 markers and the slow clock pins are in
-[runs/r08_grid_trial.rst](runs/r08_grid_trial.rst) and are not yet in the flow.
+[runs/r08_grid_trial.rst](runs/r08_grid_trial.rst). Run r09 ([runs/r09_grid_and_ports.rst](runs/r09_grid_and_ports.rst),
+flow commit 7f567ac) puts them into the flow with the port buffers inserted at placement, and reaches
+-9.0 ps setup and +10.0 ps hold at global route without overflow, but its detailed routing had not converged
+when the session ended (8,948 violations after nine passes, most in the south-east corner), so the last
+signed figures are still those of r06.
 
 The block is **not signed off**: the items open in [signoff/pending](signoff/pending) are listed there with
 their figures, and the last whole `signoff run` ended with SIGNOFF FAIL: its remaining misses are setup and hold slack, IR drop, one DRC rule, clock slew on two fabric flops and slew on the fabric's stage-2 inputs (the other failures were rows left in the pending list, since removed).
