@@ -112,3 +112,9 @@ max = 6
 figure = "bench_fabric_latency"
 min = 2
 max = 2
+
+# outline fixed at rtl freeze: 2:1 die of 295.92 x 147.96 um around a 293.76 x 145.80 um core,
+# from the synthesized area at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 43785
