@@ -631,7 +631,7 @@ middle  the rest   stripe mapper, lite_regs under     none
                    the north pins, destage control,
                    balancer
 east    about      egress, completions, queues,       queues in the north-east, staging in
-        95 um      fabric stage 2 at the east edge    the south-east over the ddr pins
+        95 um      fabric stage 2 at the east edge    the south-east
 ======= ========== ================================== ====================================
 
 The tag row (84 um) and the dirty row (42 um) take 126 um of the core height,
@@ -684,7 +684,14 @@ north  lite, lite_phase, clocks, resets,    145   2%
 fab_in[i] and fab_out[i] are at the same height on every fifth M4 track
 (0.24 um apart), so each bit runs straight across and the bus spans 92% of the
 edge. The other west and east pins take the free tracks nearest the band
-between the macro rows. Pin order and sides are listed in the melkweg_wc
+between the macro rows.
+
+The ddr pins take the stretch of the south edge between the in-flight and
+staging banks, where the standard-cell rows reach the edge, on M5 tracks clear
+of the supply straps. Their port buffers and the R-beat registers are then
+placed beside the pins. Under the staging banks (run r09) they found no rows
+nearby and were packed into the staging channels and the corner of the east
+fabric column, where detailed routing did not converge. Pin order and sides are listed in the melkweg_wc
 Integration Notes.
 
 Layers

@@ -130,22 +130,39 @@ foreach name $east y [nearest $free [band_centre east] [llength $east]] {
   put_pin $name east $y
 }
 
-# axi4 read, south, spread under the staging banks
+# axi4 read, south, where the standard-cell rows reach the edge between the in-flight and staging banks
+# under the staging banks (r09) the port buffers and R-beat registers found no rows near their pins,
+# and the legalizer piled them into the staging channels and the corner of the east fabric column
 set south [ports {ddr_*}]
-set staging_left $core_right
-set staging_right $core_left
+set gap_right $core_right
 foreach name $members(staging) {
-  set box [[$block findInst $name] getBBox]
-  set staging_left [expr {min($staging_left, double([$box xMin]) / $dbu)}]
-  set staging_right [expr {max($staging_right, double([$box xMax]) / $dbu)}]
+  set gap_right [expr {min($gap_right, double([[[$block findInst $name] getBBox] xMin]) / $dbu - $macro_halo)}]
 }
-set south_tracks [tracks $pin_layer_vertical x $staging_left $staging_right]
+set gap_left $core_left
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set right [expr {double([$box xMax]) / $dbu + $macro_halo}]
+  if {[[$inst getMaster] isBlock] && [$box yMin] <= ($core_bottom + 1.0) * $dbu && $right < $gap_right} {
+    set gap_left [expr {max($gap_left, $right)}]
+  }
+}
+# tracks clear of the M5 strap pairs of the power grid (offset 1.2 um, pitch 5.4 um, 0.312 um wide)
+set south_tracks {}
+foreach x [tracks $pin_layer_vertical x [expr {$gap_left + 2.0}] [expr {$gap_right - 2.0}]] {
+  set phase [expr {fmod($x - $core_left - 1.2 + 5.4, 5.4)}]
+  if {$phase > 0.412 && $phase < 5.3} {
+    lappend south_tracks $x
+  }
+}
 set step [expr {[llength $south_tracks] / [llength $south]}]
 set index [expr {([llength $south_tracks] - $step * ([llength $south] - 1)) / 2}]
 foreach name $south {
   put_pin $name south [lindex $south_tracks $index]
   incr index $step
 }
+puts [format "pins: %d ddr_ pins from %.1f to %.1f um, every %d track of %s" [llength $south] \
+  [lindex $south_tracks [expr {$index - $step * [llength $south]}]] [lindex $south_tracks [expr {$index - $step}]] \
+  $step $pin_layer_vertical]
 
 # north: scan, axi4-lite and the lite phase, clocks and resets, fab_clk at the middle
 set north_west [concat [ports {scan_in*}] [ports scan_en] [ports {lite_aw* lite_w* lite_b*}] [ports {core_rst_n core_clk}]]

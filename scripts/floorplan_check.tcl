@@ -314,22 +314,35 @@ dict for {bus bits} $buses {
 }
 check {[llength $disordered] == 0} "every bus is in bit order along its edge ($disordered)"
 
-# staging banks over the ddr_ pins
+# ddr_ pins where rows reach the south edge, west of the staging banks and under no macro
 set staging_low 1e12
-set staging_high -1e12
+set south_spans {}
 foreach inst $macros {
+  set box [$inst getBBox]
   if {[string match u_destage_engine.* [$inst getName]]} {
-    set staging_low [expr {min($staging_low, [[$inst getBBox] xMin])}]
-    set staging_high [expr {max($staging_high, [[$inst getBBox] xMax])}]
+    set staging_low [expr {min($staging_low, [$box xMin])}]
+  }
+  if {[$box yMin] == [$core yMin]} {
+    lappend south_spans [list [$box xMin] [$box xMax]]
   }
 }
-set outside 0
+set misplaced 0
 dict for {name position} $positions {
-  if {[string match ddr_* $name] && ([lindex $position 0] < $staging_low || [lindex $position 0] > $staging_high)} {
-    incr outside
+  if {![string match ddr_* $name]} {
+    continue
+  }
+  set x [lindex $position 0]
+  set under 0
+  foreach span $south_spans {
+    if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+      set under 1
+    }
+  }
+  if {$under || $x > $staging_low || [lindex $position 1] > [$core yMin]} {
+    incr misplaced
   }
 }
-check {$outside == 0} "ddr_ pins lie under the staging banks ($outside outside)"
+check {$misplaced == 0} "ddr_ pins lie on the south edge west of the staging banks and under no macro ($misplaced not)"
 
 # layers: signal wiring up to M7 only, power straps on M8 and M9
 set top_level [[$tech findLayer M7] getRoutingLevel]
