@@ -195,7 +195,11 @@ Reset and recovery review
      - The drive is blocked from its RESET until RESET_ACK has been sent, and
        a blocked drive has no room.
      - message model (allocate_early), run drive_reset (reads queued at the
-       reset)
+       reset, and a RESET taken while the drive's READ waits in the egress
+       skid buffer). The READ gets READ_ERROR 6 and leaves egress ahead of
+       RESET_ACK, and the back end discards it. The skid case fails on the RTL
+       with ``tests/cases/egress_ack_drops_held_command.patch`` applied, in
+       which RESET_ACK drops the drive's held command.
    * - R18
      - A DDR read error freed the entry and its slots at once while the drive
        still held the aborted WRITE. A new command took the slot, and the late
@@ -249,8 +253,13 @@ Findings of models, testbench and flow
      - The block sends one RESET_ACK per RESET, in order, and a second RESET
        waits for the first RESET_ACK. The back end counts RESETs against
        RESET_ACKs.
-     - message model (reset_count). No bench run: the bench's back end keeps
-       one flag, so this case is open
+     - message model (reset_count), run drive_reset (two RESETs before the
+       first RESET_ACK, with a READ and a destage WRITE allocated on the drive
+       between the first RESET_ACK and the second RESET). The back end
+       discards both, the READ gets READ_ERROR 6 and the line is replayed to
+       both copies. With the one-flag back end of
+       ``tests/cases/backend_one_discard_flag.patch`` the run fails on the two
+       commands taken between the RESET_ACKs.
    * - F2
      - A completion passes its drive's RESET. Its slot is freed and reused, so
        a read takes stale data, and a WRITE slot takes a stale completion once
@@ -277,7 +286,12 @@ Findings of models, testbench and flow
      - minor
      - The abort wins. The entry ends without a replay, and the line stays
        dirty for a later destage.
-     - message model. No bench run combines the two, so this case is open
+     - message model, run ddr_error (a read error in a replay ends the entry
+       with REPLAYS counting one replay, the line stays dirty and a later
+       FLUSH writes both copies). This case fails on the RTL with
+       ``tests/cases/destage_replays_aborted_replay.patch`` applied.
+       No bench run yet marks an aborted entry for replay, so that part is
+       open
    * - F5
      - A READ hit with clean sectors takes a hold, and its drive read fails.
        The design had left open whether READ_ERROR drops the hold.

@@ -85,6 +85,17 @@ module drive_backend (
   logic presenting = 0;
   logic taken = 0;
 
+  // commands per drive in egress order, RESET_ACKs included
+  typedef struct {
+    logic [1:0] opcode;
+    logic [4:0] slot;
+    logic discarded;
+  } logged_t;
+  logged_t egress_log [32][$];
+
+  // RESETs taken while a command for the same drive waited at egress
+  int resets_meeting_command [32];
+
   // counters for the bench
   int commands_to_drive [32];
   int data_errors = 0;
@@ -200,6 +211,7 @@ module drive_backend (
                    egr_cmd_opcode, egr_cmd_drive, egr_cmd_slot, egr_cmd_line, egr_cmd_mask, egr_cmd_epoch,
                    discarded ? " discarded" : "");
         commands_to_drive[egr_cmd_drive]++;
+        egress_log[egr_cmd_drive].push_back('{opcode: egr_cmd_opcode, slot: egr_cmd_slot, discarded: discarded});
         case (egr_cmd_opcode)
           DCMD_WRITE: begin
             line = melkweg_wc_tb.u_reference.egress_write(int'(egr_cmd_drive), int'(egr_cmd_slot), egr_cmd_line,
@@ -327,6 +339,8 @@ module drive_backend (
         $display("trace %0d: completion drive %0d slot %0d status %0d epoch %0d", melkweg_wc_tb.cycle, current.drive,
                  current.slot, current.status, current.epoch);
       if (current.status == CPL_RESET) begin
+        if (egr_valid && !egr_ready && egr_cmd_valid && egr_cmd_drive == current.drive)
+          resets_meeting_command[current.drive]++;
         melkweg_wc_tb.u_reference.drive_reset(int'(current.drive));
       end else if (current.bogus) begin
         melkweg_wc_tb.u_reference.bogus_completion();
@@ -383,6 +397,7 @@ module drive_backend (
   initial begin
     resets_open = '{default: 0};
     resets_acked = '{default: 0};
+    resets_meeting_command = '{default: 0};
     egr_ready = 0;
     cpl_valid = 0;
     cpl_drive = 0;

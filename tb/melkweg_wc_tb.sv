@@ -848,6 +848,85 @@ module melkweg_wc_tb;
     end while (int'(status[11:8]) != count);
   endtask
 
+  task automatic wait_drive_resets(input int count, input int limit = 2000);
+    longint start;
+    start = cycle;
+    while (u_reference.count_drive_resets < count) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d drive RESETs taken, expected %0d", u_reference.count_drive_resets, count));
+        return;
+      end
+    end
+  endtask
+
+  // cpl_ready stays low from the start of a walk until its RESET_ACK is queued
+  task automatic wait_walk(input int limit = 2000);
+    longint start;
+    start = cycle;
+    while (cpl_ready && cycle - start < 20)
+      @(posedge core_clk);
+    while (!cpl_ready && cycle - start < limit)
+      @(posedge core_clk);
+    if (!cpl_ready)
+      fail("cpl_ready stays low after a drive-reset walk");
+  endtask
+
+  task automatic wait_ddr_error(input int count, input int limit = 6000);
+    longint start;
+    start = cycle;
+    while (u_ddr.errors_sent < count) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d DDR read errors sent, expected %0d", u_ddr.errors_sent, count));
+        return;
+      end
+    end
+  endtask
+
+  // an aborted destage leaves the line dirty, and a later FLUSH writes both copies
+  task automatic check_kept_dirty(input longint stripe, input int line, input logic [15:0] sectors, input string why);
+    logic [63:0] rsp;
+    command(OP_READ, lba_of(stripe, 0), 16, rsp);
+    if (kind_of(rsp) != ADMIT || rsp[53:38] != sectors)
+      fail($sformatf("%s: READ of line %0d gives kind %0d and dirty mask %h, expected ADMIT and %h", why, line,
+                     rsp[18:16], rsp[53:38], sectors));
+    expect_command(OP_RELEASE, lba_of(stripe, 0), 1, ADMIT, 0, "RELEASE");
+    expect_command(OP_FLUSH, lba_of(stripe, 0), 1, ADMIT, 0, "FLUSH after the abort");
+    settle();
+    check_copies(stripe, line, sectors);
+  endtask
+
+  // every command between the first two RESET_ACKs logged from the given place must be discarded,
+  // and the window must hold both a READ and a WRITE, or the case was not reached
+  function automatic void check_stale_window(input int drive, input int from);
+    int acks;
+    int reads;
+    int writes;
+    acks = 0;
+    reads = 0;
+    writes = 0;
+    for (int i = from; i < u_backend.egress_log[drive].size(); i++) begin
+      if (u_backend.egress_log[drive][i].opcode == 2'd3) begin
+        acks++;
+        if (acks == 2)
+          break;
+      end else if (acks == 1) begin
+        if (u_backend.egress_log[drive][i].opcode == 2'd0)
+          writes++;
+        if (u_backend.egress_log[drive][i].opcode == 2'd1)
+          reads++;
+        if (!u_backend.egress_log[drive][i].discarded)
+          fail($sformatf("drive %0d took command %0d (slot %0d) between its two RESET_ACKs", drive,
+                         u_backend.egress_log[drive][i].opcode, u_backend.egress_log[drive][i].slot));
+      end
+    end
+    $display("drive %0d between its two RESET_ACKs: %0d READs, %0d WRITEs", drive, reads, writes);
+    if (acks != 2 || reads == 0 || writes == 0)
+      fail($sformatf("drive %0d: %0d RESET_ACKs, %0d READs and %0d WRITEs after its two RESETs, expected a READ and a WRITE between two RESET_ACKs",
+                     drive, acks, reads, writes));
+  endfunction
+
   // random host traffic over a small working set
   typedef struct {
     logic [39:0] lba;
@@ -1309,7 +1388,12 @@ module melkweg_wc_tb;
   task automatic test_drive_reset();
     int line;
     int line_z;
+    int line_u;
     longint s;
+    longint s_next;
+    int logged;
+    int met;
+    int tickets [$];
     int copy_a;
     int copy_b;
     int slot;
@@ -1364,9 +1448,12 @@ module melkweg_wc_tb;
     audit_drives();
     audit_set(line_z / 4);
 
-    // a second RESET for a drive before its first RESET_ACK has left
+    // two RESETs of one drive, with a READ and a destage allocated on it after the first RESET_ACK
+    // was queued and before the second RESET was sent
     s = stripe_on_pair(0, 41);
+    s_next = stripe_on_pair(0, 42);
     write_line(lba_of(s, 0), 16, line_t);
+    write_line(lba_of(s_next, 2), 3, line_u);
     u_backend.hold_drive[copy_a] = 1;
     u_backend.hold_drive[copy_b] = 1;
     expect_command(OP_FLUSH, lba_of(s, 0), 1, ADMIT, 0, "FLUSH before two drive resets");
@@ -1374,13 +1461,20 @@ module melkweg_wc_tb;
     repeat (2500) @(posedge core_clk);
     acks = u_backend.resets_acked[copy_b];
     resets = u_reference.count_drive_resets;
+    logged = u_backend.egress_log[copy_b].size();
     u_backend.ready_pct = 0;
     u_backend.reset_drive(copy_b);
+    wait_drive_resets(resets + 1);
+    wait_walk();
+    tickets.push_back(submit(make_desc(OP_READ, lba_of(stripe_on_pair(0, 43), 0), 1)));
+    tickets.push_back(submit(make_desc(OP_FLUSH, lba_of(s_next, 0), 1)));
+    foreach (tickets[i])
+      wait_response(tickets[i], rsp);
+    tickets.delete();
+    repeat (100) @(posedge core_clk);
     u_backend.reset_drive(copy_b);
-    start = cycle;
-    while (u_reference.count_drive_resets < resets + 2 && cycle - start < 2000)
-      @(posedge core_clk);
-    if (u_reference.count_drive_resets != resets + 2 || u_backend.resets_acked[copy_b] != acks)
+    wait_drive_resets(resets + 2);
+    if (u_backend.resets_acked[copy_b] != acks)
       fail("the second RESET of a drive was not taken while its first RESET_ACK waited in egress");
     repeat (20) @(posedge core_clk);
     u_backend.ready_pct = 100;
@@ -1391,7 +1485,9 @@ module melkweg_wc_tb;
     settle();
     if (u_backend.resets_acked[copy_b] != acks + 2)
       fail($sformatf("%0d RESET_ACKs for two RESETs of drive %0d", u_backend.resets_acked[copy_b] - acks, copy_b));
+    check_stale_window(copy_b, logged);
     check_copies(s, line_t, 16'hffff);
+    check_copies(s_next, line_u, 16'h001c);
     expect_command(OP_WRITE, lba_of(s, 0), 2, ADMIT, 0, "WRITE after two drive resets");
     expect_command(OP_ABORT, lba_of(s, 0), 2, ADMIT, 0, "ABORT after two drive resets");
 
@@ -1413,6 +1509,40 @@ module melkweg_wc_tb;
     u_backend.hold_drive[copy_b] = 0;
     settle();
     expect_command(OP_RELEASE, lba_of(s, 4), 1, ADMIT, 0, "RELEASE after READ_ERROR");
+
+    // a READ waits in the egress skid when its drive resets
+    u_backend.hold_drive[copy_a] = 1;
+    u_backend.hold_drive[copy_b] = 1;
+    u_backend.ready_pct = 0;
+    repeat (4) @(posedge core_clk);
+    command(OP_READ, lba_of(stripe_on_pair(0, 44), 0), 1, rsp);
+    drive = int'(rsp[58:54]);
+    if (kind_of(rsp) != ADMIT) begin
+      fail($sformatf("READ miss with egress stalled: kind %0d reason %0d, expected ADMIT", rsp[18:16], rsp[25:22]));
+    end else begin
+      start = cycle;
+      while (!(egr_valid && egr_cmd_valid && egr_cmd_drive == drive && egr_cmd_opcode == 2'd1) && cycle - start < 100)
+        @(posedge core_clk);
+      met = u_backend.resets_meeting_command[drive];
+      logged = u_backend.egress_log[drive].size();
+      resets = u_reference.count_drive_resets;
+      u_backend.reset_drive(drive);
+      wait_drive_resets(resets + 1);
+      if (u_backend.resets_meeting_command[drive] != met + 1)
+        fail($sformatf("the RESET of drive %0d was taken without its READ waiting at egress", drive));
+      repeat (60) @(posedge core_clk);
+    end
+    u_backend.ready_pct = 100;
+    u_backend.hold_drive[copy_a] = 0;
+    u_backend.hold_drive[copy_b] = 0;
+    settle();
+    if (u_backend.egress_log[drive].size() != logged + 2)
+      fail($sformatf("drive %0d got %0d commands after a RESET met its READ at egress, expected the READ and RESET_ACK",
+                     drive, u_backend.egress_log[drive].size() - logged));
+    else if (u_backend.egress_log[drive][logged].opcode != 2'd1 || !u_backend.egress_log[drive][logged].discarded ||
+             u_backend.egress_log[drive][logged + 1].opcode != 2'd3)
+      fail($sformatf("drive %0d after a RESET met its READ at egress: opcodes %0d and %0d, expected a discarded READ and then RESET_ACK",
+                     drive, u_backend.egress_log[drive][logged].opcode, u_backend.egress_log[drive][logged + 1].opcode));
     audit_drives();
     check_counters();
   endtask
@@ -1422,6 +1552,14 @@ module melkweg_wc_tb;
     int line;
     longint s;
     logic [63:0] rsp;
+    int primary;
+    int secondary;
+    logic [35:0] rows [2];
+    logic [31:0] replays;
+    int errors;
+    int resets;
+    int started;
+    longint start;
 
     bring_up(0, even_members());
     u_ddr.ready_pct = 60;
@@ -1443,6 +1581,34 @@ module melkweg_wc_tb;
     expect_command(OP_FLUSH, lba_of(s, 0), 1, ADMIT, 0, "FLUSH again");
     settle();
     check_copies(s, line, 16'h000f);
+
+    // the replay after a drive reset meets a read error
+    s = stripe_in_set(25, 0);
+    write_line(lba_of(s, 0), 4, line);
+    u_reference.map_stripe(36'(s), primary, secondary, rows[0], rows[1]);
+    lite_read(REPLAYS, replays);
+    errors = u_ddr.errors_sent;
+    u_backend.hold_drive[primary] = 1;
+    u_backend.hold_drive[secondary] = 1;
+    expect_command(OP_FLUSH, lba_of(s, 0), 1, ADMIT, 0, "FLUSH of a line to be replayed");
+    wait_claim(line);
+    repeat (200) @(posedge core_clk);
+    resets = u_reference.count_drive_resets;
+    started = u_reference.count_replays;
+    u_backend.reset_drive(secondary);
+    wait_drive_resets(resets + 1);
+    u_backend.hold_drive[primary] = 0;
+    u_backend.hold_drive[secondary] = 0;
+    start = cycle;
+    while (u_reference.count_replays == started && cycle - start < 20000)
+      @(posedge core_clk);
+    if (u_reference.count_replays == started)
+      fail($sformatf("line %0d is not replayed after a drive reset", line));
+    u_ddr.inject_error(line, 3, 10);
+    wait_ddr_error(errors + 1, 20000);
+    settle();
+    lite_expect(REPLAYS, 32'hffffffff, replays + 1, "REPLAYS after a read error in a replay");
+    check_kept_dirty(s, line, 16'h000f, "read error in a replay");
 
     // a drive error on a write keeps the line dirty
     s = stripe_in_set(21, 0);
@@ -1469,7 +1635,7 @@ module melkweg_wc_tb;
     expect_command(OP_FLUSH, 0, 1, ADMIT, 0, "FLUSH of every line", 1);
     settle();
     audit_drives();
-    audit_sets('{20, 21});
+    audit_sets('{20, 21, 25});
     check_counters();
   endtask
 

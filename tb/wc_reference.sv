@@ -116,6 +116,7 @@ module wc_reference (
     logic [15:0] mask;
     logic admitted;
     logic command_seen;
+    logic answered;
     int outcome;
     longint accept_cycle;
   } read_t;
@@ -604,7 +605,7 @@ module wc_reference (
           0: if (!reads[i].command_seen) return i;
           1: if (!reads[i].admitted) return i;
           2: if (reads[i].command_seen && reads[i].outcome < 0) return i;
-          3: if (reads[i].admitted) return i;
+          3: if (reads[i].admitted && !reads[i].answered) return i;
         endcase
     return -1;
   endfunction
@@ -849,7 +850,7 @@ module wc_reference (
                              slot_field));
             slots[drive_field][slot_field] = '{state: USED, write: 0, line: -1, copy: 0, epoch: 0};
             reads.push_back('{drive: drive_field, slot: slot_field, tag: desc[19:4], dline: chosen_row,
-                              mask: matched_decision.need, admitted: 1, command_seen: 0, outcome: -1,
+                              mask: matched_decision.need, admitted: 1, command_seen: 0, answered: 0, outcome: -1,
                               accept_cycle: c.cycle});
           end else begin
             if (reads[read_index].dline != chosen_row || reads[read_index].mask != matched_decision.need)
@@ -956,7 +957,11 @@ module wc_reference (
     if (int'(rsp[21:19]) != OP_READ || rsp[53:26] != 0)
       fail($sformatf("second response for drive %0d slot %0d: opcode %0d line %0d mask %h, expected READ and zeros",
                      drive, slot, rsp[21:19], rsp[37:26], rsp[53:38]));
-    reads.delete(i);
+    // a walk can answer a READ whose command still waits at egress, so the read is kept until then
+    if (reads[i].command_seen)
+      reads.delete(i);
+    else
+      reads[i].answered = 1;
   endfunction
 
   always @(posedge core_clk) begin
@@ -1194,7 +1199,7 @@ module wc_reference (
         fail($sformatf("drive READ to drive %0d slot %0d, which is in use", drive, slot));
       slots[drive][slot] = '{state: USED, write: 0, line: -1, copy: 0, epoch: 0};
       reads.push_back('{drive: drive, slot: slot, tag: 0, dline: dline, mask: mask, admitted: 0, command_seen: 1,
-                        outcome: -1, accept_cycle: 0});
+                        answered: 0, outcome: -1, accept_cycle: 0});
       i = reads.size() - 1;
     end else begin
       reads[i].command_seen = 1;
@@ -1205,6 +1210,11 @@ module wc_reference (
     if (discarded || blocked[drive]) begin
       reads[i].outcome = 2;
       slots[drive][slot].state = FREEING;
+    end
+    if (reads[i].answered) begin
+      if (!discarded)
+        fail($sformatf("drive READ to drive %0d slot %0d taken by the drive after its READ_ERROR", drive, slot));
+      reads.delete(i);
     end
   endfunction
 
@@ -1357,8 +1367,12 @@ module wc_reference (
     end
     flights.delete();
     foreach (reads[i])
-      fail($sformatf("READ on drive %0d slot %0d has no second response at a quiet point", reads[i].drive,
-                     reads[i].slot));
+      if (reads[i].answered)
+        fail($sformatf("READ on drive %0d slot %0d was answered, and its command never left egress", reads[i].drive,
+                       reads[i].slot));
+      else
+        fail($sformatf("READ on drive %0d slot %0d has no second response at a quiet point", reads[i].drive,
+                       reads[i].slot));
     reads.delete();
     if (commands.size() != 0)
       fail($sformatf("%0d commands without a response at a quiet point", commands.size()));
