@@ -142,18 +142,31 @@ $(BUILD)/final.gds: $(BUILD)/gds.hash
 	  klayout -zz -r flow/gds.py 2>&1 | tee $(LOGS)/gds.log
 	tclsh scripts/vt_report.tcl $(BUILD)/final.def $@ | tee $(BUILD)/reports/vt_final.txt
 
-# hand-off views: timing models at each corner, the abstract and the constraints
-views: $(BUILD)/final.odb
+# hand-off views of the final block: timing models and parasitics at each corner, constraints of both
+# modes, abstract, netlists, layout, pin order and Vt mix, then the check of the models against the block
+VIEWS = $(BUILD)/views
+
+views: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
 	for corner in ss tt ff; do \
-	  CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
+	  VIEW=liberty CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
 	done
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/
+	for mode in func shift; do \
+	  VIEW=sdc MODE=$$mode $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$mode.log; \
+	done
+	VIEW=layout $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_layout.log
+	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
+	DB=$(BUILD)/final.odb OUT=$(VIEWS)/$(DESIGN)_pins.txt $(OPENROAD) scripts/pin_order.tcl
+	tclsh scripts/vt_report.tcl $(VIEWS)/$(DESIGN).v $(BUILD)/final.def $(VIEWS)/$(DESIGN).gds \
+	  $(PLATFORM)/lef/asap7sc7p5t_*.lef $(PLATFORM)/lib/asap7sc7p5t_*_TT_*.lib | tee $(VIEWS)/$(DESIGN)_vt.txt
+	VIEWS=$(VIEWS) WORK=$(BUILD)/model_check tclsh scripts/model_check.tcl | tee $(BUILD)/reports/model_check.txt
 
 # the whole block to GDS, then sign-off and the project's own checks
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds views
 	signoff run signoff/$(DESIGN).toml
 	tclsh scripts/vt_report.tcl $(BUILD)/synth.v $(BUILD)/final.def $(BUILD)/final.gds
 	DB=$(BUILD)/final.odb FLOORPLAN_DB=$(BUILD)/floorplan.odb $(OPENROAD) scripts/floorplan_check.tcl
+	bash scripts/four_state.sh
 	$(MAKE) chain-flush passthrough-check
 
 # checks of the flow's own results

@@ -25,6 +25,44 @@ proc classify {master} {
   return unknown
 }
 
+# footprint in um2 of each master, by name without its Vt suffix, from the kit's LEF
+proc read_sizes {file} {
+  global sizes
+  set handle [open $file]
+  set master ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> master]} {
+      continue
+    }
+    if {$master ne "" && [regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $line -> width height]} {
+      dict set sizes [base_name $master] [expr {$width * $height}]
+      set master ""
+    }
+  }
+  close $handle
+}
+
+# library family (AO, OA, INVBUF, SEQ, SIMPLE) of each master, from the kit's Liberty file names
+proc read_families {file} {
+  global families
+  if {![regexp {asap7sc7p5t_([A-Z]+)_[A-Z]+_} [file tail $file] -> family]} {
+    problem "$file is not a library of a known family"
+    return
+  }
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> master]} {
+      dict set families [base_name $master] $family
+    }
+  }
+  close $handle
+}
+
+proc base_name {master} {
+  regsub {_ASAP7_75t_(R|L|SL|SRAM)$} $master {} base
+  return $base
+}
+
 proc count_netlist {file} {
   set handle [open $file]
   set text [read $handle]
@@ -155,15 +193,27 @@ proc count_gds {file} {
 
 set design melkweg_wc
 if {$argc == 0} {
-  puts stderr "usage: vt_report.tcl FILE.v|FILE.def|FILE.gds ..."
+  puts stderr "usage: vt_report.tcl FILE.v|FILE.def|FILE.gds ... \[CELLS.lef ... CELLS.lib ...\]"
   exit 2
 }
 
+# kit views give the area and family tables; without them only the counts are reported
+set sizes [dict create]
+set families [dict create]
+set designs {}
 foreach file $argv {
   if {![file readable $file]} {
     problem "$file cannot be read"
     continue
   }
+  switch -glob $file {
+    *.lef {read_sizes $file}
+    *.lib {read_families $file}
+    default {lappend designs $file}
+  }
+}
+
+foreach file $designs {
   switch -glob $file {
     *.v {set masters [count_netlist $file]}
     *.def {set masters [count_def $file]}
@@ -197,6 +247,46 @@ foreach file $argv {
   if {$standard == 0} {
     problem "$file holds no standard cell"
     continue
+  }
+
+  # area by Vt, and cells and area by family
+  if {[dict size $sizes] && [dict size $families]} {
+    set area [dict create RVT 0.0 LVT 0.0 SLVT 0.0 SRAM 0.0]
+    set by_family [dict create]
+    foreach master $masters {
+      set class [classify $master]
+      if {$class ni {RVT LVT SLVT SRAM}} {
+        continue
+      }
+      set base [base_name $master]
+      if {![dict exists $sizes $base] || ![dict exists $families $base]} {
+        problem "$file: $master has no size or family in the kit's views"
+        continue
+      }
+      set size [dict get $sizes $base]
+      dict set area $class [expr {[dict get $area $class] + $size}]
+      set family [dict get $families $base]
+      dict incr by_family "$family $class cells"
+      dict set by_family "$family $class area" [expr {([dict exists $by_family "$family $class area"] ? \
+        [dict get $by_family "$family $class area"] : 0.0) + $size}]
+    }
+    set total [tcl::mathop::+ {*}[dict values $area]]
+    puts [format "  %-10s %12s %8s" class area_um2 share]
+    foreach class {RVT LVT SLVT SRAM} {
+      puts [format "  %-10s %12.2f %7.1f%%" $class [dict get $area $class] \
+        [expr {$total > 0 ? 100.0 * [dict get $area $class] / $total : 0.0}]]
+    }
+    puts [format "  %-10s %8s %8s %8s %12s %12s %12s" family RVT LVT SLVT RVT_um2 LVT_um2 SLVT_um2]
+    foreach family [lsort -unique [dict values $families]] {
+      set row [list $family]
+      foreach class {RVT LVT SLVT} {
+        lappend row [expr {[dict exists $by_family "$family $class cells"] ? [dict get $by_family "$family $class cells"] : 0}]
+      }
+      foreach class {RVT LVT SLVT} {
+        lappend row [expr {[dict exists $by_family "$family $class area"] ? [dict get $by_family "$family $class area"] : 0.0}]
+      }
+      puts [format "  %-10s %8d %8d %8d %12.2f %12.2f %12.2f" {*}$row]
+    }
   }
   if {[dict get $counts SLVT] > 0} {
     problem "$file holds [dict get $counts SLVT] SLVT cells"
