@@ -156,6 +156,7 @@ views: $(BUILD)/final.gds
 	done
 	VIEW=layout $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_layout.log
 	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(BUILD)/reports/scan_chains.txt $(VIEWS)/$(DESIGN)_scan_chains.txt
 	DB=$(BUILD)/final.odb OUT=$(VIEWS)/$(DESIGN)_pins.txt $(OPENROAD) scripts/pin_order.tcl
 	tclsh scripts/vt_report.tcl $(VIEWS)/$(DESIGN).v $(BUILD)/final.def $(VIEWS)/$(DESIGN).gds \
 	  $(PLATFORM)/lef/asap7sc7p5t_*.lef $(PLATFORM)/lib/asap7sc7p5t_*_TT_*.lib | tee $(VIEWS)/$(DESIGN)_vt.txt

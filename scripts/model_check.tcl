@@ -28,7 +28,7 @@ proc finish {} {
 # every view
 set files {}
 foreach suffix {.gds .lef .v _physical.v _ss.lib _tt.lib _ff.lib _ss.spef _tt.spef _ff.spef
-    _func.sdc _shift.sdc _pins.txt _vt.txt} {
+    _func.sdc _shift.sdc _pins.txt _vt.txt _scan_chains.txt} {
   lappend files $views/$design$suffix
 }
 foreach file $files {
@@ -285,6 +285,31 @@ foreach mode {func shift} {
     }
   }
   close $handle
+}
+
+# clock insertion delay of the rising edge at each clock port, as the models give it
+foreach corner {ss ff} {
+  set handle [open $views/${design}_$corner.lib]
+  set pin ""
+  set type ""
+  set insertion [dict create]
+  while {[gets $handle line] >= 0} {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    regexp {timing_type : (\w+_clock_tree_path);} $line -> type
+    if {$type ne "" && [regexp {values\("([-0-9.]+)"\)} $line -> value]} {
+      dict set insertion "$pin $type" $value
+      set type ""
+    }
+  }
+  close $handle
+  foreach clock {core_clk fab_clk} {
+    if {![dict exists $insertion "$clock min_clock_tree_path"] || ![dict exists $insertion "$clock max_clock_tree_path"]} {
+      problem "${design}_$corner.lib has no clock tree paths for $clock"
+      continue
+    }
+    puts [format "clock insertion %-8s %s: %.1f ps shortest, %.1f ps longest" $clock $corner \
+      [dict get $insertion "$clock min_clock_tree_path"] [dict get $insertion "$clock max_clock_tree_path"]]
+  }
 }
 
 # each model at the operating point of its own corner in the kit
