@@ -2,11 +2,85 @@
 melkweg_wc Integration Notes
 ==============================
 
-melkweg_wc is delivered as one hard block with GDS, a LEF abstract, SS and FF
-timing models, a netlist, SPEF, the SDC of each mode, its pin order and a Vt
-mix report. It expects the system around it to keep the rules below, which the
-block does not check. Port encodings and outcomes are given in the melkweg_wc
-Interface document.
+melkweg_wc is delivered as one hard block of 295.92 x 147.96 um in ASAP7, built
+from RVT and LVT cells and 16 SRAM macros, with its signal pins on the four
+edges and its supply pins on M9. It expects the system around it to keep the
+rules below, which the block does not check. Port encodings and outcomes are
+given in the melkweg_wc Interface document, and the design behind them in the
+melkweg_wc Specification.
+
+Views
+=====
+
+``make views`` writes every view from the final database into the views
+folder of the build. Each timing model is written in an OpenROAD session that
+has only its own corner loaded, so that no view takes another corner's
+delays.
+
+========================== ================ =============================================
+file                       corner or mode   content
+========================== ================ =============================================
+melkweg_wc.gds             all              layout, with the kit's cell layouts merged
+melkweg_wc.lef             all              abstract (section Pins)
+melkweg_wc_ss.lib          SS, 0.63 V,      timing model for setup and hold
+                           100 C
+melkweg_wc_tt.lib          TT, 0.70 V, 25 C timing model
+melkweg_wc_ff.lib          FF, 0.77 V, 0 C  timing model for hold
+melkweg_wc.v               all              gate-level netlist without taps, fill and
+                                            decap
+melkweg_wc_physical.v      all              gate-level netlist with taps, fill, decap and
+                                            supply connections, for LVS
+melkweg_wc_ss.spef         SS               parasitics of the routed block
+melkweg_wc_tt.spef         TT               parasitics of the routed block
+melkweg_wc_ff.spef         FF               parasitics of the routed block
+melkweg_wc_func.sdc        func             functional constraints, as signed
+melkweg_wc_shift.sdc       shift            scan shift constraints, as signed
+melkweg_wc_pins.txt        all              pin order (section Pins)
+melkweg_wc_vt.txt          all              Vt mix of the netlist, the DEF and the GDS
+melkweg_wc_scan_chains.txt all              flops of each scan chain in shift order
+========================== ================ =============================================
+
+The kit's extraction rules hold a single RC corner, so the three SPEF files
+carry the same parasitics. The two SDC files are written by the timer from
+the block's constraints, with every port budget resolved to the register that
+it is counted from. The memories in the GDS keep their LEF view, because the
+kit ships no layout for them.
+
+The Vt report counts cells and area by Vt and by the kit's library family
+(AO, INVBUF, OA, SEQ, SIMPLE) in each of the three files, and fails on any
+SLVT cell or on an RVT share below 25%.
+
+Clocks
+======
+
+core_clk (900 MHz) and fab_clk (800 MHz) enter on the north edge, fab_clk at
+its middle so that its tree reaches both fabric columns alike. lite_clk is
+made inside the block from core_clk, so the AXI4-Lite master must run on a
+clock divided by two from the same core clock tree. lite_phase must come from
+a core_clk register and be high in the core cycle that ends at each rising
+edge of that clock, and low in the other. The block's AXI4-Lite timing then
+lines up with the master's. If lite_phase is high in two cycles in a row the
+block skips the second edge, and it realigns at the next correct phase, so
+lite_phase must not change phase while a transaction is in progress. The
+divider flop has no reset, so lite_phase must be low in at least one core
+cycle after power-up.
+
+fab_clk serves only the pass-through. Exactly two fab_clk registers lie
+between fab_in and fab_out, and the neighbours on both sides count on that
+latency. No signal crosses between fab_clk and the other clocks, and the
+fabric bus needs no synchronizer at this block.
+
+The insertion delay of each clock is the shortest and the longest clock tree
+path in the timing models, from the port to the registers' clock pins.
+
+========= ======= ================= =================
+clock     corner  shortest          longest
+========= ======= ================= =================
+core_clk  SS
+core_clk  FF
+fab_clk   SS
+fab_clk   FF
+========= ======= ================= =================
 
 Port budgets
 ============
@@ -32,24 +106,105 @@ north   ``scan_*``                       see below  40% of the period
 In shift mode every port has 40% of the 10 ns period. Chains 0 to 2 are timed
 on fab_clk and chains 3 to 15 on core_clk.
 
-Clocks
-======
+Timing models
+=============
 
-core_clk (900 MHz) and fab_clk (800 MHz) enter on the north edge, fab_clk at
-its middle so that its tree reaches both fabric columns alike. lite_clk is made inside the block from core_clk, so the AXI4-Lite master
-must run on a clock divided by two from the same core clock tree. lite_phase
-must come from a core_clk register and be high in the core cycle that ends at
-each rising edge of that clock, and low in the other. The block's AXI4-Lite
-timing then lines up with the master's. If lite_phase is high in two cycles in
-a row the block skips the second edge, and it realigns at the next correct
-phase, so lite_phase must not change phase while a transaction is in progress.
-The divider flop has no reset, so lite_phase must be low in at least one core
-cycle after power-up.
+The models are written from the functional constraints without their
+boundary. They carry no input driver, output load, port budget, clock
+uncertainty or derate, and the parent applies its own. write_timing_model
+leaves derates out in any case, so neither the 5% OCV nor the 10% margin on
+the memories' typical views is in the models.
 
-fab_clk serves only the pass-through. Exactly two fab_clk registers lie
-between fab_in and fab_out, and the neighbours on both sides count on that
-latency. No signal crosses between fab_clk and the other clocks, and the
-fabric bus needs no synchronizer at this block.
+A model relates a port only to a clock port, so the AXI4-Lite pins, whose
+registers run on lite_clk, are related to core_clk. Their arcs hold the
+delays of the path through the lite clock gate. A parent that times the
+block on its models must give the ``lite_*`` pins two core_clk periods, with
+``set_multicycle_path -setup 2`` and ``set_multicycle_path -hold 1`` through
+them. lite_phase is a core_clk input of one period.
+
+Each output gets one clock-to-output arc, taken from its latest path, so the
+models do not give the earliest change of an output. A parent that checks
+hold on the block's outputs with the models sees them change later than they
+do. Hold at the parent's registers behind these outputs must be signed on the
+block's netlist and SPEF, or against the earliest change in the table below.
+Times are counted from the clock edge at the port, with the port loaded by
+4 fF.
+
+=========== ======== ======= ================ ================
+interface   clock    corner  earliest change  latest change
+=========== ======== ======= ================ ================
+response    core_clk FF
+egress      core_clk FF
+completion  core_clk FF
+ddr         core_clk FF
+lite        core_clk FF
+fabric_out  fab_clk  FF
+=========== ======== ======= ================ ================
+
+Pins
+====
+
+Signal pins are on M4 on the west and east edges and on M5 on the north and
+south edges, 0.024 um wide and 0.2 um deep. Within a bus, bits rise from south
+to north on the west and east edges and from west to east on the north and
+south edges. The pin order view lists every pin with its edge, layer, centre
+and interface, and it is written from the placed database, so it matches the
+LEF and the DEF. A position is the distance of the pin's centre from the
+south-west corner of the die, along its edge.
+
+The positions below are those that the floorplan of commit 33335d0 places.
+Where a range is listed, fab_in or fab_out bits take every fifth track of it
+and the other pins take the tracks between.
+
+======= ===== ============================================ ====================
+edge    layer pins                                         position (um)
+======= ===== ============================================ ====================
+west    M4    fab_in[575:0], one bit every 0.24 um         5.004 to 143.004
+west    M4    cmd_desc[127:0], cmd_ready, cmd_valid        47.148 to 54.876
+west    M4    rsp_data[63:0], rsp_ready, rsp_valid         54.972 to 58.860
+north   M5    scan_in[15:0]                                111.948 to 119.148
+north   M5    scan_en                                      119.628
+north   M5    ``lite_aw*``, ``lite_b*``, ``lite_w*``       120.108 to 146.508
+north   M5    core_clk, core_rst_n, fab_clk, fab_rst_n,    146.988 to 148.908
+              lite_phase
+north   M5    ``lite_ar*``, ``lite_r*``, lite_rst_n        149.868 to 173.868
+north   M5    scan_out[15:0]                               174.348 to 181.548
+east    M4    fab_out[575:0], at the height of fab_in      5.004 to 143.004
+east    M4    ``cpl_*``                                    84.348 to 85.260
+east    M4    ``egr_*``                                    85.308 to 105.516
+south   M5    ddr_araddr, ddr_arburst, ddr_arlen,          118.764 to 130.812
+              ddr_arready, ddr_arsize, ddr_arvalid
+south   M5    ddr_rdata[255:0], ddr_rlast, ddr_rready,     131.052 to 199.980
+              ddr_rresp, ddr_rvalid
+======= ===== ============================================ ====================
+
+On the north edge the pins are 0.48 um apart, in the order of the pin order
+view. fab_clk is at 147.948 um, the middle of the edge.
+
+The supply pins are the M9 straps of the block's grid, 1.6 um wide and running
+from y = 1.071 to 146.889 um. There are 25 VSS straps centred at x = 5.08 +
+12k um (k = 0 to 24) and 24 VDD straps centred at x = 7.68 + 12k um (k = 0 to
+23). The abstract obstructs M1 to M8 over the whole block, M8 because it holds
+the block's own mesh under the supply pins, and leaves M9 open between them.
+
+IR drop
+=======
+
+The block holds its static drop within 2.5% of the supply on each rail,
+measured from ideal sources at its M9 supply pins. The drop of the chip's grid
+from the bumps to those pins adds to it at every point of the block, so the
+chip must keep its own drop to the block's pins within its limit for the rail
+minus the block's measured drop.
+
+============== ==================== ==============================
+rail           block drop           left to the parent (of 2.5%)
+============== ==================== ==============================
+VDD
+VSS
+============== ==================== ==============================
+
+The block's drop rests on estimated macro powers (melkweg_wc Specification,
+section Power grid), so it is an estimate.
 
 Resets
 ======
@@ -57,7 +212,12 @@ Resets
 The three resets are active low and may be asserted at any time. Each is
 released inside the block through its own synchronizer. A reset must stay low
 for at least four rising edges of its clock (for lite_rst_n, of lite_clk) so
-that the synchronous resets act.
+that the synchronous resets act. The models give core_rst_n and lite_rst_n
+setup and hold arcs against core_clk, and fab_rst_n against fab_clk, from the
+synchronizer flops that they reset. A release that misses them is absorbed by
+the synchronizer's second flop, so the parent may time the resets as
+asynchronous inputs. The asynchronous fall of the port readies and valids at
+assertion has no arc in the models.
 
 The DDR port's AXI4 slave and the drive back end must be reset with
 core_rst_n. A core reset withdraws ddr_arvalid and egr_valid without a
@@ -68,43 +228,41 @@ answered with SLVERR.
 
 The host side of ``cmd_`` and ``rsp_`` is not reset with the block. A core
 reset withdraws rsp_valid, and every command that had no response by then is
-lost. The firmware sequence below restores order.
+lost. The firmware sequence in section Firmware restores order.
 
-Pin order and sides
-===================
+Scan
+====
 
-The flow writes the pin order with the LEF, and that file is the reference.
-It follows these rules.
+In shift mode scan_en is high, every clock gate is open and both clock ports
+run at 100 MHz. scan_en must be low in functional mode. There are 16 chains,
+each from scan_in[i] to scan_out[i]. The reset synchronizer flops are on no
+chain.
 
-======= ========================================== =======================================
-edge    pins                                       order
-======= ========================================== =======================================
-west    fab_in, ``cmd_*``, ``rsp_*``               fab_in spread over the whole edge,
-                                                   ``cmd_`` and ``rsp_`` at the height of
-                                                   the band between the macro rows
-east    fab_out, ``egr_*``, ``cpl_*``              fab_out[i] at the height of fab_in[i],
-                                                   ``egr_`` and ``cpl_`` around the band
-south   ``ddr_*``                                  under the staging macros in the
-                                                   south-east
-north   ``lite_*``, lite_phase, clocks, resets,    fab_clk at the middle, the rest
-        ``scan_*``                                 grouped by interface
-======= ========================================== =======================================
+======= ========= ========================== =====================================
+chains  clock     flops                      length (run of commit 33335d0)
+======= ========= ========================== =====================================
+0 to 2  fab_clk   fabric stages              384 each
+3 to 15 core_clk  core and AXI4-Lite flops   515 or 516 (6,704 on 13 chains)
+======= ========= ========================== =====================================
 
-Within a bus, bits rise from south to north on the west and east edges and
-from west to east on the north and south edges. Signal pins are on M4 on the
-west and east edges and on M5 on the north and south edges. The supply pins
-are the M9 straps of VDD and VSS.
+The flops of each clock are ordered along a serpentine over vertical strips
+10 um wide, from the west edge, upwards in even strips and downwards in odd
+ones, and the list is cut into equal chains in that order. The scan flop
+(SDFHx1) has only an inverted output, and each flop's scan input takes the
+previous flop's QN, so the data is inverted at every flop along a chain. The
+chain list view gives every chain's flops from scan_in to scan_out.
 
 DDR port
 ========
 
 The AXI4 slave must accept 4 KiB INCR bursts of 32-byte beats and return data
 in order, because the port has no ID. ddr_rready is high whenever the core is
-out of reset, so a beat is taken as soon as it is offered. The signals that the port does not have
-(ID, lock, cache, protection, QoS, region) are tied by the interconnect. The
-cache takes 256 MiB of DDR at DDR_BASE x 2^28. The destage figure of 4,096
-cycles per line holds while a burst's first beat returns within 256 core
-cycles of its address and the beats follow without gaps.
+out of reset, so a beat is taken as soon as it is offered. The signals that
+the port does not have (ID, lock, cache, protection, QoS, region) are tied by
+the interconnect. The cache takes 256 MiB of DDR at DDR_BASE x 2^28. The
+destage figure of 4,096 cycles per line holds while a burst's first beat
+returns within 256 core cycles of its address and the beats follow without
+gaps.
 
 Drive back end
 ==============
@@ -207,23 +365,46 @@ read in flight and issues it again. DRIVE_BLOCKED shows the drives in a walk,
 and DRIVE_RESETS and REPLAYS count the events. A DDR read error leaves the line
 dirty, and it is destaged again by a later request. READ_ERRORS counts them.
 
-IR drop
-=======
+Model check
+===========
 
-The block holds its static drop within 2.5% of the supply on each rail,
-measured from ideal sources at its M9 supply pins. The drop of the chip's grid
-from the bumps to those pins adds to it at every point of the block, so the
-chip's limit for a rail must be shared out between the two levels. The chip
-must keep its own drop to the block's pins within its limit minus the block's
-measured drop.
+``make views`` ends with a check of the views against the block. For four
+ports of every interface and direction, spread in pin order, it compares the
+setup and hold slack that OpenSTA finds through the SS and FF models in a
+parent netlist with the slack that it finds on the block's netlist with that
+corner's SPEF, under the same clocks, a zero delay at the port and 4 fF on
+every output. Inputs are compared for setup and hold, outputs for setup only,
+since the models give outputs no early arc. A difference above 2 ps fails.
 
-============== ======================================
-rail           block drop
-============== ======================================
-VDD            7.9% (55.4 mV), run r06, over the limit of 2.5%
-VSS            6.4% (44.5 mV), run r06, over the limit of 2.5%
-============== ======================================
+The check also fails when a view is missing or empty, when a line of the pin
+order or of a result cannot be parsed, when a tool session stops, and when a
+session's log holds any warning or error but those listed in the check. Its
+sessions read the netlist and the SPEF in OpenSTA and every Liberty model,
+both SDC files, the abstract and the netlist with physical cells in OpenSTA or
+OpenROAD. It also compares every pin of the abstract with the pin order, and
+the operating point of each model with the kit's library of its corner. The
+earliest and latest change of the outputs and the clock insertion delays in
+the tables above are printed by the check.
 
-The block's drop rests on estimated macro powers (melkweg_wc Specification,
-section Power grid). Its timing models rest on SRAM views that are typical
-only and derated by 10%, so their figures are estimates too.
+In a dry run on the clock-tree database of the run of commit 33335d0, with
+parasitics estimated from placement, the models matched the block within
+0.7 ps on every sampled port (inputs exactly, outputs 0.1 to 0.7 ps
+pessimistic). On a copy of those views in which the SS model had every arc of
+the ``cmd_`` and ``rsp_`` pins 25 ps later (test input model_doctored.tcl),
+the check failed on exactly those ports at SS:
+
+.. code-block:: text
+
+   largest difference command      25.00 ps
+   largest difference response     25.00 ps
+   FAIL cmd_desc[0] setup at ss: model slack 1249.58 ps against 1274.58 ps, off by more than 2.0 ps
+   FAIL cmd_desc[0] hold at ss: model slack -278.39 ps against -253.39 ps, off by more than 2.0 ps
+   FAIL rsp_data[0] setup at ss: model slack 236.91 ps against 261.51 ps, off by more than 2.0 ps
+   FAIL rsp_ready hold at ss: model slack -287.1 ps against -262.1 ps, off by more than 2.0 ps
+   MODEL CHECK FAIL
+
+The same dry run showed why the models are written without boundary
+conditions. With the functional constraints' 4 fF output load kept, every
+clock-to-output arc was 12 to 15 ps late at SS, because the parent counts its
+load again. With lite_clk kept as a generated clock, the AXI4-Lite pins got
+no arc at all.
