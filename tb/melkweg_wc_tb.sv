@@ -197,6 +197,18 @@ module melkweg_wc_tb;
   longint last_egress_stall = -1000;
   longint ingress_closed_cycle = 0;
 
+  // the egress flags keep their reset value 0 until the first beat after a core reset
+  logic egress_since_reset = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      egress_since_reset <= 0;
+    else if (egr_valid)
+      egress_since_reset <= 1;
+    if (armed && core_rst_n && !egress_since_reset && (egr_data_first || egr_data_last))
+      fail("egr_data_first or egr_data_last high before the first egress beat after a core reset");
+  end
+
   always @(posedge core_clk) begin
     if (egr_valid && !egr_ready)
       last_egress_stall <= cycle;
@@ -1639,6 +1651,72 @@ module melkweg_wc_tb;
     check_counters();
   endtask
 
+  // an entry aborted by a DDR read error and also marked for replay by a drive reset
+  task automatic test_abort_reset();
+    int line;
+    longint s;
+    int primary;
+    int secondary;
+    logic [35:0] rows [2];
+    logic [31:0] replays;
+    int errors;
+    int resets;
+
+    bring_up(0, even_members());
+    u_ddr.ready_pct = 60;
+    u_ddr.valid_pct = 70;
+    u_backend.ready_pct = 70;
+    rsp_ready_pct = 70;
+
+    // the ABORTs of a read error wait for their completions when copy B's drive resets
+    s = stripe_in_set(23, 0);
+    write_line(lba_of(s, 0), 4, line);
+    u_reference.map_stripe(36'(s), primary, secondary, rows[0], rows[1]);
+    lite_read(REPLAYS, replays);
+    errors = u_ddr.errors_sent;
+    u_backend.hold_drive[primary] = 1;
+    u_backend.hold_drive[secondary] = 1;
+    u_ddr.inject_error(line, 1, 30);
+    expect_command(OP_FLUSH, lba_of(s, 0), 1, ADMIT, 0, "FLUSH into a DDR error");
+    wait_ddr_error(errors + 1);
+    repeat (300) @(posedge core_clk);
+    resets = u_reference.count_drive_resets;
+    u_backend.reset_drive(secondary);
+    wait_drive_resets(resets + 1);
+    repeat (100) @(posedge core_clk);
+    u_backend.hold_drive[primary] = 0;
+    u_backend.hold_drive[secondary] = 0;
+    settle();
+    lite_expect(REPLAYS, 32'hffffffff, replays, "REPLAYS after a drive reset of an aborted destage");
+    check_kept_dirty(s, line, 16'h000f, "drive reset while the ABORTs wait");
+
+    // copy B's drive resets first, and the same fetch then meets a read error
+    s = stripe_in_set(24, 0);
+    write_line(lba_of(s, 0), 16, line);
+    u_reference.map_stripe(36'(s), primary, secondary, rows[0], rows[1]);
+    lite_read(REPLAYS, replays);
+    errors = u_ddr.errors_sent;
+    u_backend.hold_drive[primary] = 1;
+    u_backend.hold_drive[secondary] = 1;
+    u_ddr.inject_error(line, 12, 5);
+    expect_command(OP_FLUSH, lba_of(s, 0), 1, ADMIT, 0, "FLUSH of a line whose drive will reset");
+    wait_claim(line);
+    repeat (600) @(posedge core_clk);
+    resets = u_reference.count_drive_resets;
+    u_backend.reset_drive(secondary);
+    wait_drive_resets(resets + 1);
+    wait_ddr_error(errors + 1, 20000);
+    repeat (300) @(posedge core_clk);
+    u_backend.hold_drive[primary] = 0;
+    u_backend.hold_drive[secondary] = 0;
+    settle();
+    lite_expect(REPLAYS, 32'hffffffff, replays, "REPLAYS after a read error in a destage marked for replay");
+    check_kept_dirty(s, line, 16'hffff, "read error after a drive reset");
+    audit_drives();
+    audit_sets('{23, 24});
+    check_counters();
+  endtask
+
   // core reset in mid-traffic, recovery pass, first command after enable
   task automatic test_core_reset();
     int line_a;
@@ -1654,6 +1732,13 @@ module melkweg_wc_tb;
     int ticket;
     int first;
     longint release_cycle;
+    int line_d;
+    longint sd;
+    int admits;
+    int tickets [$];
+    int last_slot [32];
+    int drive;
+    logic [31:0] depth;
 
     bring_up(0, even_members());
     sa = stripe_in_set(40, 0);
@@ -1668,6 +1753,9 @@ module melkweg_wc_tb;
     expect_command(OP_FLUSH, lba_of(sb, 0), 1, ADMIT, 0, "FLUSH before the reset");
     wait_claim(line_b);
     expect_command(OP_READ, lba_of(stripe_in_set(43, 0), 0), 2, ADMIT, 0, "READ miss before the reset");
+    for (int pair = 0; pair < members / 2; pair++)
+      for (int k = 0; k < 2; k++)
+        expect_command(OP_READ, lba_of(stripe_on_pair(2 * pair, k), 0), 1, ADMIT, 0, "READ miss on every drive");
 
     // a WRITE in the pipeline and a lite read waiting for the core when the reset falls
     for (int k = 0; k < 4; k++)
@@ -1742,6 +1830,58 @@ module melkweg_wc_tb;
       expect_command(OP_RELEASE, lba_of(sa, 0), 1, ADMIT, 0, "RELEASE");
     expect_command(OP_WRITE, lba_of(sb, 0), 2, ADMIT, 0, "WRITE to the replayed line");
     expect_command(OP_ABORT, lba_of(sb, 0), 2, ADMIT, 0, "ABORT");
+
+    // every queue filled by back-to-back READ misses beside a destage, with each drive once as copy A
+    for (int swap = 0; swap < 2; swap++) begin
+      if (swap == 1) begin
+        lite_write(CTRL, ctrl & ~CTRL_ENABLE);
+        ingress_open = 0;
+        ingress_closed_cycle = cycle;
+        for (int pair = 0; pair < members / 2; pair++) begin
+          drive = member_table[2 * pair];
+          member_table[2 * pair] = member_table[2 * pair + 1];
+          member_table[2 * pair + 1] = drive;
+        end
+        configure(0, members);
+        enable();
+      end
+      for (int pair = 0; pair < members / 2; pair++) begin
+        sd = stripe_on_pair(2 * pair, 9 + swap);
+        write_line(lba_of(sd, 0), 2, line_d);
+        settle();
+        u_backend.hold_all = 1;
+        void'(submit(make_desc(OP_FLUSH, lba_of(sd, 0), 1)));
+        for (int k = 0; k < 70; k++)
+          tickets.push_back(submit(make_desc(OP_READ, lba_of(stripe_on_pair(2 * pair, 100 + k), k % 16), 1)));
+        admits = 0;
+        last_slot = '{default: -1};
+        foreach (tickets[i]) begin
+          wait_response(tickets[i], rsp);
+          if (kind_of(rsp) == ADMIT) begin
+            admits++;
+            drive = int'(rsp[58:54]);
+            if (int'(rsp[63:59]) <= last_slot[drive])
+              fail($sformatf("READ miss %0d got slot %0d on drive %0d after slot %0d, which is not the lowest free",
+                             i, rsp[63:59], drive, last_slot[drive]));
+            last_slot[drive] = int'(rsp[63:59]);
+          end else if (kind_of(rsp) != STALL || int'(rsp[25:22]) != 5) begin
+            fail($sformatf("READ miss %0d on a filling pair: kind %0d reason %0d, expected ADMIT or STALL 5", i,
+                           rsp[18:16], rsp[25:22]));
+          end
+        end
+        tickets.delete();
+        if (admits > 64 || admits < 62)
+          fail($sformatf("%0d READ misses admitted beside a destage on pair %0d", admits, pair));
+        for (int m = 0; m < 2; m++) begin
+          lite_read(DRIVE_DEPTH + 4 * member_table[2 * pair + m], depth);
+          if (depth != 32)
+            fail($sformatf("drive %0d of a full pair has depth %0d", member_table[2 * pair + m], depth));
+        end
+        u_backend.hold_all = 0;
+        settle();
+        check_copies(sd, line_d, 16'h0003);
+      end
+    end
     expect_command(OP_FLUSH, 0, 1, ADMIT, 0, "FLUSH of every line", 1);
     settle();
     audit_drives();
@@ -1812,6 +1952,7 @@ module melkweg_wc_tb;
     longint s;
     longint second;
     logic [63:0] rsp;
+    int ticket;
 
     bring_up(1, 5);
     phase_slip = 1;
@@ -1916,6 +2057,14 @@ module melkweg_wc_tb;
     expect_command(OP_RELEASE, lba_of(stripe_in_set(50, 0), 0), 1, ERROR, 5, "RELEASE after a cold clear");
     settle();
     audit_drives();
+    check_counters();
+
+    // enough commands to carry COMMANDS and ERRORS into their upper halves
+    for (int chunk = 0; chunk < 17; chunk++) begin
+      for (int k = 0; k < 4096; k++)
+        ticket = submit(make_desc(0, 0, 1));
+      wait_response(ticket, rsp);
+    end
     check_counters();
   endtask
 
@@ -2031,6 +2180,7 @@ module melkweg_wc_tb;
       "mapping": test_mapping();
       "drive_reset": test_drive_reset();
       "ddr_error": test_ddr_error();
+      "abort_reset": test_abort_reset();
       "core_reset": test_core_reset();
       "resets": test_resets();
       "lite": test_lite();
