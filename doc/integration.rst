@@ -133,11 +133,23 @@ Times are counted from the clock edge at the port, with the port loaded by
 =========== ======== ======= ================ ================
 interface   clock    corner  earliest change  latest change
 =========== ======== ======= ================ ================
+command     core_clk SS
+response    core_clk SS
+egress      core_clk SS
+completion  core_clk SS
+ddr         core_clk SS
+lite        core_clk SS
+scan        core_clk SS
+scan        fab_clk  SS
+fabric_out  fab_clk  SS
+command     core_clk FF
 response    core_clk FF
 egress      core_clk FF
 completion  core_clk FF
 ddr         core_clk FF
 lite        core_clk FF
+scan        core_clk FF
+scan        fab_clk  FF
 fabric_out  fab_clk  FF
 =========== ======== ======= ================ ================
 
@@ -379,32 +391,35 @@ since the models give outputs no early arc. A difference above 2 ps fails.
 The check also fails when a view is missing or empty, when a line of the pin
 order or of a result cannot be parsed, when a tool session stops, and when a
 session's log holds any warning or error but those listed in the check. Its
-sessions read the netlist and the SPEF in OpenSTA and every Liberty model,
-both SDC files, the abstract and the netlist with physical cells in OpenSTA or
-OpenROAD. It also compares every pin of the abstract with the pin order, and
+sessions load every view but the GDS: the netlist, the SPEF, the models and
+the functional SDC in OpenSTA, and the abstract, the models, the netlist with
+physical cells and the shift SDC in OpenROAD. The Vt report reads the GDS. The
+check also compares every pin of the abstract with the pin order, and
 the operating point of each model with the kit's library of its corner. The
 earliest and latest change of the outputs and the clock insertion delays in
 the tables above are printed by the check.
 
-In a dry run on the clock-tree database of the run of commit 33335d0, with
-parasitics estimated from placement, the models matched the block within
-0.7 ps on every sampled port (inputs exactly, outputs 0.1 to 0.7 ps
-pessimistic). On a copy of those views in which the SS model had every arc of
-the ``cmd_`` and ``rsp_`` pins 25 ps later (test input model_doctored.tcl),
-the check failed on exactly those ports at SS:
+In a dry run on the routed database of the run of commit 33335d0, with the
+parasitics extracted from it before the timing ECO, the models matched the
+block within 0.87 ps on every sampled port (inputs exactly, outputs up to
+0.87 ps pessimistic). The check failed on three bad copies of those views. With the TT model removed it stopped at once. With the SS
+model copied in place of the FF model it failed on 79 items, among them the
+operating point. With every arc of the ``cmd_`` and ``rsp_`` pins 25 ps later
+in the SS model (test input model_doctored.tcl), it failed on exactly those
+ports at SS:
 
 .. code-block:: text
 
    largest difference command      25.00 ps
    largest difference response     25.00 ps
-   FAIL cmd_desc[0] setup at ss: model slack 1249.58 ps against 1274.58 ps, off by more than 2.0 ps
-   FAIL cmd_desc[0] hold at ss: model slack -278.39 ps against -253.39 ps, off by more than 2.0 ps
-   FAIL rsp_data[0] setup at ss: model slack 236.91 ps against 261.51 ps, off by more than 2.0 ps
-   FAIL rsp_ready hold at ss: model slack -287.1 ps against -262.1 ps, off by more than 2.0 ps
+   FAIL cmd_desc[0] setup at ss: model slack 1254.16 ps against 1279.16 ps, off by more than 2.0 ps
+   FAIL cmd_desc[0] hold at ss: model slack -277.34 ps against -252.34 ps, off by more than 2.0 ps
+   FAIL rsp_data[0] setup at ss: model slack 228.46 ps against 252.96 ps, off by more than 2.0 ps
+   FAIL rsp_ready hold at ss: model slack -255.35 ps against -230.35 ps, off by more than 2.0 ps
    MODEL CHECK FAIL
 
-The same dry run showed why the models are written without boundary
-conditions. With the functional constraints' 4 fF output load kept, every
-clock-to-output arc was 12 to 15 ps late at SS, because the parent counts its
-load again. With lite_clk kept as a generated clock, the AXI4-Lite pins got
-no arc at all.
+An earlier dry run, on the clock-tree database with parasitics estimated from
+placement, showed why the models are written without boundary conditions.
+With the functional constraints' 4 fF output load kept, every clock-to-output
+arc was 12 to 15 ps late at SS, because the parent counts its load again.
+With lite_clk kept as a generated clock, the AXI4-Lite pins got no arc at all.
