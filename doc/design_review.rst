@@ -289,9 +289,15 @@ Findings of models, testbench and flow
      - message model, run ddr_error (a read error in a replay ends the entry
        with REPLAYS counting one replay, the line stays dirty and a later
        FLUSH writes both copies). This case fails on the RTL with
-       ``tests/cases/destage_replays_aborted_replay.patch`` applied.
-       No bench run yet marks an aborted entry for replay, so that part is
-       open
+       ``tests/cases/destage_replays_aborted_replay.patch`` applied. Run
+       abort_reset marks an aborted entry for replay, once by a drive reset
+       while the ABORTs wait and once by a reset before the read error. It
+       fails on the RTL, which replays the entry (REPLAYS reads 1 and the
+       line is written clean), so this case is open. The run passes when the
+       destage engine gates replay_ready with entry_aborted and lets
+       finish_ready take an aborted entry that is marked. It stays out of the
+       bench's run list until that RTL change is made, because a failing run
+       also stops the mutant check
    * - F5
      - A READ hit with clean sectors takes a hold, and its drive read fails.
        The design had left open whether READ_ERROR drops the hold.
@@ -347,3 +353,48 @@ Findings of models, testbench and flow
      - run mapping (64 balancer choices checked exactly). Placed timing still
        fails on the W-cycle compare (-457 ps in the placement at 16 drives),
        so this case is open
+
+Mutants
+=======
+
+The mutant check of ``signoff`` draws 30 mutants over all modules and 20 in
+control logic. At commit dd3f2dd seven of them survived the bench. Five are
+now caught by the checks below, and two change the design only in states
+that no test reaches after a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - mutant
+     - change
+     - caught by
+   * - 19
+     - egress entry 0 of egr_data_last reset to 1
+     - every run. egr_data_first and egr_data_last must stay 0 from a core
+       reset until the first egress beat. The Interface gives no value for
+       these flags while egr_data_valid is low, so the bench holds the reset
+       value of the RTL
+   * - 20
+     - a destage slot allocated at any edge, even beside a READ allocation
+     - run core_reset. Every pair is filled by 70 back-to-back READ misses
+       beside a destage, with each drive once as copy A
+   * - 26
+     - the upper half of COMMANDS never counts
+     - run lite. 69,632 commands carry COMMANDS and ERRORS past 65,535
+   * - 92
+     - the free map of drive 2 not set by a core reset
+     - run core_reset. Every drive holds a slot when the reset falls, and the
+       READ misses of each filled pair must take ascending slots
+   * - 93
+     - room ignores the allocation that fills the drive
+     - run core_reset. The back-to-back fill must admit at most 64 and leave
+       DRIVE_DEPTH at 32
+   * - 22
+     - bit 4 of the lowest free slot set when the free map is empty
+     - none. A map is empty only at depth 32, where no slot is allocated, so
+       only a start without reset shows it
+   * - 95
+     - bit 59 of the registered READ command (opcode bit 0) stuck at 1
+     - none. The bit is 1 for every READ, so only the state before the first
+       clock edge differs

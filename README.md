@@ -39,7 +39,7 @@ estimates.
 | slew, capacitance, port buffers | Liberty limits, a buffer at each port | 310 fabric inputs up to 0.66 ns; 257 ports unbuffered | r06 sign-off | open, flow fix in b30d86e |
 | scan | 16 chains, 3 fabric of 384, 13 core within 10% | 16 chains, 7,591 flops flushed | chain flush on r06 | met |
 | size | about 50,000 cells as placed | 53,866 placed at NUM_DRIVES 12 (38,870 at synthesis) | r06 sign-off | planned size corrected in the specification |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | 11 of 11 runs, 99.4% lines, 98.8% branches, 26 of 30 and 17 of 20 | CI checks on the current RTL | met |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | 11 of 11 runs, 99.6% lines, 98.9% branches, 29 of 30 and 19 of 20; run abort_reset, outside the run list, fails on the RTL (review finding F4) | `signoff run --only lock,design,bench,coverage,mutants` on commit c15d440, build/signoff-bench-final | met, F4 open |
 
 Run r07 ([runs/r07_timing_fixes.rst](runs/r07_timing_fixes.rst)) takes the RTL of commit c8f7049 to -12.9 ps
 after the clock tree and -0.1 ps at global route, but its detailed routing did not converge within the
