@@ -129,12 +129,12 @@ puts $handle "  $design block ([join [lmap base [dict keys $widths] {string cat 
 puts $handle "endmodule"
 close $handle
 
-# a session's log may hold only the banner, notes and these warnings. The kit's Liberty puts timing groups
-# on some output pins, its memory Liberty has no supply pins, and taps, fill and decap have no Liberty. In shift
-# mode the lite clock gate's SE is held at 1, through which OpenSTA passes no edge.
+# a session's log may hold only the banner, notes and these warnings. The kit's Liberty puts timing
+# groups on some output pins, its memory Liberty has no supply pins, and taps, fill and decap have no
+# Liberty. In shift mode the lite clock gate's SE is held at 1, through which OpenSTA passes no edge.
 set allowed {
   {(Warning 1212: |\[WARNING STA-1212\] )\S+ line \d+, timing group from output port\.}
-  {\[WARNING STA-0201\] \S+ line \d+, instance \S+ +port (VDD|VSS) not found\.}
+  {\[WARNING STA-0201\] \S+ line \d+, instance \S+\.macro +port (VDD|VSS) not found\.}
   {\[WARNING ORD-2011\] LEF master (TAPCELL|FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_[RL] has no liberty cell\.}
   {(Warning 1062: |\[WARNING STA-1062\] )generated clock lite_clk source pin \S+ missing paths from master clock core_clk\.}
 }
