@@ -66,6 +66,7 @@
       "+test=mapping",
       "+test=drive_reset",
       "+test=ddr_error",
+      "+test=abort_reset",
       "+test=core_reset",
       "+test=resets",
       "+test=lite",

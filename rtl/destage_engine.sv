@@ -157,8 +157,8 @@ module destage_engine
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       entry_done[entry] = entry_fetched[entry] & ~(bank_busy[0] & (bank_entry[0] == ENTRY_W'(entry))) & ~(bank_busy[1] & (bank_entry[1] == ENTRY_W'(entry)));
-      replay_ready[entry] = entry_valid[entry] & entry_done[entry] & (entry_live[entry] == 2'b00) & entry_replay[entry];
-      finish_ready[entry] = entry_valid[entry] & entry_done[entry] & (entry_live[entry] == 2'b00) & ~entry_replay[entry] & ~entry_updating[entry];
+      replay_ready[entry] = entry_valid[entry] & entry_done[entry] & (entry_live[entry] == 2'b00) & entry_replay[entry] & ~entry_aborted[entry];
+      finish_ready[entry] = entry_valid[entry] & entry_done[entry] & (entry_live[entry] == 2'b00) & (~entry_replay[entry] | entry_aborted[entry]) & ~entry_updating[entry];
     end
   end
 
