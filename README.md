@@ -7,7 +7,7 @@ mirror, picks the copy for each read miss, and carries the 576-bit host fabric b
 exactly two fabric cycles. It tracks 12 drives (NUM_DRIVES) and is one flat ASAP7 block with 16 SRAM
 macros, built from RVT and LVT cells only (no SLVT), for 900 MHz at SS (0.63 V, 100 C).
 
-![layout of the main run](runs/layout.png)
+![layout of the routed block, drawn by scripts/layout_picture.py](runs/layout.png)
 
 The picture is the GDS of run r06 (293.76 x 145.80 um core): the tag banks stand along the north edge and
 the dirty and in-flight banks along the south edge of the west region, the drive queues in the north-east
