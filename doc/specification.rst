@@ -792,9 +792,14 @@ mapping       RAID-10 with 6 members and RAID-1E with 5, shuffled member
               a pair full
 drive_reset   drive reset with all 8 entries busy and reads queued, replay
               waiting for the other copy's old command, completions with a
-              stale epoch and for a free slot
+              stale epoch and for a free slot, a second RESET before the
+              first RESET_ACK, a RESET while a READ waits in the egress skid
+              buffer
 ddr_error     RRESP error, drive write and read errors, gaps on the DDR
-              port, backpressure on ``rsp_`` and ``egr_``
+              port, backpressure on ``rsp_`` and ``egr_``, a read error
+              during a replay
+abort_reset   a drive reset that marks an entry already aborted by a read
+              error, in both orders; the entry ends without a replay
 core_reset    core reset with a WRITE in the pipeline and a destage and read
               outstanding, lite read served during the reset, command,
               completion and lite access offered in the first cycle after
@@ -810,9 +815,11 @@ random 1      random traffic against the reference model, RAID-1E with an
 random 2      the same in RAID-10
 ============= ===============================================================
 
-All eleven runs pass at NUM_DRIVES 8 and 12 (``signoff run --only bench``).
-Three hand mutants of the RTL were each caught: STALL 1 turned into ADMIT,
-ARLEN 255, and fab_out taken from the first fabric stage.
+All twelve runs pass at NUM_DRIVES 12 (``signoff run --only bench`` on
+commit 7bb4f2c). The abort_reset run failed on the RTL before that commit,
+which replayed the aborted entry and wrote the line clean. Three hand mutants
+of the RTL were each caught: STALL 1 turned into ADMIT, ARLEN 255, and fab_out
+taken from the first fabric stage.
 
 The ``signoff`` command checks the testbench on RTL and netlists, coverage,
 mutants, equivalence, clock-domain crossings, timing in both modes, port
@@ -826,14 +833,18 @@ four-state run         Icarus, no control output unknown after each reset
 Vt report              zero SLVT and at least 25% RVT in netlist, DEF, GDS
 floorplan check        utilization, keep-outs, pin sides, macro
                        orientation, chains, routing layers
-chain flush            a pattern through every one of the 16 chains (not
-                       yet written)
-port register skew     port registers near their clock's mean arrival (not
-                       yet written)
+chain flush            a pattern through every one of the 16 chains
+pass-through check     exactly two fab_clk registers on every fabric bit
+model check            the Liberty views' port arcs against the block's own
+                       timing with parasitics
 ====================== ====================================================
 
-The testbench has these known gaps. Its back end keeps one discard flag for
-each drive, so a second RESET before the first RESET_ACK is not exercised, and
-no run combines a DDR read error with a drive reset on the same entry. Figures
+Skew at the port registers is judged by the clocks check of ``signoff``.
+
+The testbench has these known gaps. Two mutants of the standard draw survive:
+one changes the slot choice only when a drive has no free slot, when no slot
+is allocated, and one forces a bit that every READ already carries. The
+egress first and last flags are checked at 0 after a core reset, a value that
+the interface document does not state while egr_data_valid is low. Figures
 marked with a run come from that run of the runs table. Every other figure in
 this document is a derivation or an estimate.
