@@ -292,12 +292,11 @@ Findings of models, testbench and flow
        ``tests/cases/destage_replays_aborted_replay.patch`` applied. Run
        abort_reset marks an aborted entry for replay, once by a drive reset
        while the ABORTs wait and once by a reset before the read error. It
-       fails on the RTL, which replays the entry (REPLAYS reads 1 and the
-       line is written clean), so this case is open. The run passes when the
-       destage engine gates replay_ready with entry_aborted and lets
-       finish_ready take an aborted entry that is marked. It stays out of the
-       bench's run list until that RTL change is made, because a failing run
-       also stops the mutant check
+       failed on the RTL before commit 7bb4f2c, which replayed the entry
+       (REPLAYS read 1 and the line was written clean). That commit gates
+       replay_ready with entry_aborted and lets finish_ready take an aborted
+       entry that is marked, and abort_reset is now the twelfth run of the
+       bench
    * - F5
      - A READ hit with clean sectors takes a hold, and its drive read fails.
        The design had left open whether READ_ERROR drops the hold.
