@@ -119,3 +119,14 @@ every figure rests on the typical-only SRAM views derated by 10%, so they are es
      - -
      - 64,028 at global route with taps
      - -
+   * - r10_south_pins
+     - c8f7049 (flow 33335d0)
+     - 12
+     - detailed routing, converged (0 violations after 9 passes)
+     - -25.9 (tree), +0.2 (global route), -16.9 (routed, extracted)
+     - 0 (global route)
+     - +10.0 (global route), -5.4 (routed, extracted)
+     - 0
+     - 0 (router)
+     - 63,503 at global route with taps
+     - -
