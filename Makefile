@@ -20,7 +20,7 @@ export TERM ?= dumb
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all setup synth floorplan global-place place cts global-route route final gds views model signoff ci ci-flow \
+.PHONY: all setup synth floorplan global-place place cts global-route route eco final gds views model signoff ci ci-flow \
   floorplan-check chain-flush passthrough-check vt-report clean FORCE
 
 OPENROAD = openroad -exit -no_init
@@ -119,10 +119,19 @@ $(BUILD)/routed.hash: $(BUILD)/global_route.odb flow/config.tcl flow/load.tcl fl
 $(BUILD)/routed.odb: $(BUILD)/routed.hash
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/detail_route.log
 
+# timing repair on extracted parasitics, with only the changed nets routed again
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.hash: $(BUILD)/routed.odb flow/config.tcl flow/load.tcl flow/timing.tcl flow/eco.tcl $(SDC_FUNC) FORCE
+	$(hash_inputs)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.hash
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+
 # final views, parasitics and reports
 final: $(BUILD)/final.odb
 
-$(BUILD)/final.hash: $(BUILD)/routed.odb flow/config.tcl flow/load.tcl flow/timing.tcl flow/final.tcl \
+$(BUILD)/final.hash: $(BUILD)/eco.odb flow/config.tcl flow/load.tcl flow/timing.tcl flow/final.tcl \
   flow/reports.tcl $(SDC_FUNC) FORCE
 	$(hash_inputs)
 
