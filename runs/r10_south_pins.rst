@@ -121,12 +121,20 @@ register tree reaches them at 231 ps, so every lite-to-core path needs about 116
 the path read, into drive_commands SI). A tree that balances lite_clk against the core registers and
 splits the fabric column's leaves would save most of these buffers. It was not tried in this run.
 
-ECO stage. The first version of flow/eco.tcl stopped twice: repair_timing crashed in the global
-router's callback without global routing state, and with incremental global routing it stopped with
-RSZ-0074 on one net (_04477_, four pins within 1.2 um) whose global route reached one pin of three, on
-every retry, also with the net and its cells set dont_touch. The stage now routes the block globally
-once more (the wires stay), reads the extracted parasitics on top and repairs without incremental
-routing, then routes globally again for the changed nets.
+ECO stage. Trials of flow/eco.tcl on a copy of this run's routed database (4 threads):
+
+- repair_timing without global routing state crashed in the global router's callback of a cell swap;
+- with global routing again and its incremental mode, repair_timing stopped with RSZ-0074 on one net
+  (_04477_, four pins within 1.2 um) whose global route reached one pin of three, on every retry, also
+  with the net and its cells set dont_touch;
+- three hold buffers placed by insert_buffer and routed by detailed_route with guides on their nets
+  only: the router took every net again over the old wires (748,796 violations at 30% of the first
+  pass) and was stopped.
+
+The stage that stands (commit b496fed) swaps the RVT cells on the worst path of each failing setup
+endpoint for their LVT twins, which share footprint and pins, so no wire moves. On this database: 78
+cells in two rounds, setup from -16.9 ps to +2.4 ps on the extracted parasitics. The hold miss
+(-5.4 ps at u_destage_engine.out_bank SI) has no LVT cell to take back and stays.
 
 Unchecked in this run: sign-off, IR drop and DRC on the routed database. The RTL then changed
 (7bb4f2c), and the next run is r11.
