@@ -112,8 +112,9 @@ Timing models
 The models are written from the functional constraints without their
 boundary. They carry no input driver, output load, port budget, clock
 uncertainty or derate, and the parent applies its own. write_timing_model
-leaves derates out in any case, so neither the 5% OCV nor the 10% margin on
-the memories' typical views is in the models.
+leaves derates out in any case, so the 5% OCV is not in the models either. No
+timing path from an input ends at a memory, and none from a memory reaches an
+output, so the arcs do not rest on the memories' typical-only views.
 
 A model relates a port only to a clock port, so the AXI4-Lite pins, whose
 registers run on lite_clk, are related to core_clk. Their arcs hold the
