@@ -122,10 +122,12 @@ $(BUILD)/routed.odb: $(BUILD)/routed.hash
 # timing repair on extracted parasitics, with only the changed nets routed again
 eco: $(BUILD)/eco.odb
 
-$(BUILD)/eco.hash: $(BUILD)/routed.odb flow/config.tcl flow/load.tcl flow/timing.tcl flow/eco.tcl $(SDC_FUNC) FORCE
+$(BUILD)/eco.hash: $(BUILD)/routed.odb flow/config.tcl flow/load.tcl flow/timing.tcl flow/extract.tcl flow/eco.tcl \
+  $(SDC_FUNC) FORCE
 	$(hash_inputs)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
+	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 
 # final views, parasitics and reports
@@ -141,11 +143,12 @@ $(BUILD)/final.odb: $(BUILD)/final.hash
 # layout stream: the kit's cell layouts merged into the routed DEF
 gds: $(BUILD)/final.gds
 
-$(BUILD)/gds.hash: $(BUILD)/final.odb flow/gds.py build/platform.done FORCE
+$(BUILD)/gds.hash: $(BUILD)/final.odb flow/gds.py flow/short_wires.py build/platform.done FORCE
 	$(hash_inputs)
 
 $(BUILD)/final.gds: $(BUILD)/gds.hash
-	LYT=$(PLATFORM)/klayout/asap7.lyt DEF=$(BUILD)/final.def GDS=$@ \
+	DB=$(BUILD)/final.odb OUT=$(BUILD)/short_wires.txt openroad -python -exit flow/short_wires.py
+	LYT=$(PLATFORM)/klayout/asap7.lyt DEF=$(BUILD)/final.def GDS=$@ SHORT_WIRES=$(BUILD)/short_wires.txt \
 	  LEFS="$(abspath $(wildcard $(PLATFORM)/lef/asap7_tech*.lef) $(filter-out %tech_1x_201209.lef,$(wildcard $(PLATFORM)/lef/*.lef)))" \
 	  CELL_GDS="$(abspath $(wildcard $(PLATFORM)/gds/*.gds))" \
 	  klayout -zz -r flow/gds.py 2>&1 | tee $(LOGS)/gds.log

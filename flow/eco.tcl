@@ -6,12 +6,10 @@ source flow/timing.tcl
 
 set block [ord::get_db_block]
 
-# timing on extracted parasitics, as in the final stage
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/eco_before.spef
+# timing on the parasitics that flow/extract.tcl wrote in a session of its own: extraction here would
+# drop the router's patches from the database that this stage writes (run r11, about 30,000 markers)
 foreach corner $corners {
-  read_spef -corner $corner $results/eco_before.spef
+  read_spef -corner $corner $results/routed.spef
 }
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
@@ -29,7 +27,7 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-M7 0.15
 global_route -congestion_iterations 50
 foreach corner $corners {
-  read_spef -corner $corner $results/eco_before.spef
+  read_spef -corner $corner $results/routed.spef
 }
 
 proc lvt_twin {inst} {

@@ -1,4 +1,5 @@
 import os
+import re
 import pya
 
 technology = pya.Technology()
@@ -18,6 +19,18 @@ layout = pya.Layout()
 layout.read(os.environ["DEF"], options)
 
 top = layout.top_cell()
+
+# wire pieces that the DEF reader merges away, added back as the database holds them
+layers = dict(re.findall(r"'(M\d) : (\d+/\d+)'", open(os.environ["LYT"]).read()))
+added = 0
+for line in open(os.environ["SHORT_WIRES"]):
+    name, *box = line.split()
+    number, datatype = layers[name].split("/")
+    index = layout.layer(int(number), int(datatype))
+    top.shapes(index).insert(pya.DBox(*(float(value) for value in box)))
+    added += 1
+print("gds: %d wire pieces added from %s" % (added, os.environ["SHORT_WIRES"]))
+
 missing = []
 for index in top.each_child_cell():
     cell = layout.cell(index)
