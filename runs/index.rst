@@ -130,3 +130,14 @@ every figure rests on the typical-only SRAM views derated by 10%, so they are es
      - 0 (router)
      - 63,503 at global route with taps
      - -
+   * - r11_main_run
+     - 7bb4f2c
+     - 12
+     - whole sign-off (SIGNOFF FAIL), then routing, DRC and LVS passed after caf21bf
+     - -9.2 (tree), -29.2 (global route), -6.0 (routed), +4.9 (after ECO, signed)
+     - 0 (signed)
+     - +3.2 (signed, FF)
+     - 0
+     - 0 (deck, after caf21bf)
+     - 62,957 with taps
+     - 7,320 (signed)
