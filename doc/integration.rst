@@ -48,7 +48,9 @@ kit ships no layout for them.
 
 The Vt report counts cells and area by Vt and by the kit's library family
 (AO, INVBUF, OA, SEQ, SIMPLE) in each of the three files, and fails on any
-SLVT cell or on an RVT share below 25%.
+SLVT cell or on an RVT share below 25%. In run r11 the netlist, the DEF and
+the GDS each hold 52,770 RVT cells (96.4%, 7,105 um2) and 1,951 LVT cells
+(214 um2), and no SLVT cell.
 
 Clocks
 ======
@@ -71,15 +73,16 @@ latency. No signal crosses between fab_clk and the other clocks, and the
 fabric bus needs no synchronizer at this block.
 
 The insertion delay of each clock is the shortest and the longest clock tree
-path in the timing models, from the port to the registers' clock pins.
+path in the timing models, from the port to the registers' clock pins (run
+r11, final database).
 
 ========= ======= ================= =================
 clock     corner  shortest          longest
 ========= ======= ================= =================
-core_clk  SS
-core_clk  FF
-fab_clk   SS
-fab_clk   FF
+core_clk  SS      180.7 ps          442.4 ps
+core_clk  FF      100.4 ps          268.5 ps
+fab_clk   SS      250.1 ps          371.6 ps
+fab_clk   FF      142.9 ps          251.7 ps
 ========= ======= ================= =================
 
 Port budgets
@@ -129,30 +132,33 @@ hold on the block's outputs with the models sees them change later than they
 do. Hold at the parent's registers behind these outputs must be signed on the
 block's netlist and SPEF, or against the earliest change in the table below.
 Times are counted from the clock edge at the port, with the port loaded by
-4 fF.
+4 fF (run r11, final database).
 
 =========== ======== ======= ================ ================
 interface   clock    corner  earliest change  latest change
 =========== ======== ======= ================ ================
-command     core_clk SS
-response    core_clk SS
-egress      core_clk SS
-completion  core_clk SS
-ddr         core_clk SS
-lite        core_clk SS
-scan        core_clk SS
-scan        fab_clk  SS
-fabric_out  fab_clk  SS
-command     core_clk FF
-response    core_clk FF
-egress      core_clk FF
-completion  core_clk FF
-ddr         core_clk FF
-lite        core_clk FF
-scan        core_clk FF
-scan        fab_clk  FF
-fabric_out  fab_clk  FF
+command     core_clk SS      658.7 ps         841.3 ps
+response    core_clk SS      539.8 ps         937.2 ps
+egress      core_clk SS      528.9 ps         832.0 ps
+completion  core_clk SS      621.5 ps         794.7 ps
+ddr         core_clk SS      517.0 ps         736.1 ps
+lite        core_clk SS      344.7 ps         569.9 ps
+scan        core_clk SS      511.1 ps         748.9 ps
+scan        fab_clk  SS      577.7 ps         737.6 ps
+fabric_out  fab_clk  SS      416.0 ps         550.5 ps
+command     core_clk FF      353.0 ps         443.3 ps
+response    core_clk FF      295.6 ps         500.8 ps
+egress      core_clk FF      287.7 ps         457.4 ps
+completion  core_clk FF      345.8 ps         422.6 ps
+ddr         core_clk FF      280.3 ps         397.5 ps
+lite        core_clk FF      182.8 ps         286.0 ps
+scan        core_clk FF      271.4 ps         428.6 ps
+scan        fab_clk  FF      324.1 ps         442.5 ps
+fabric_out  fab_clk  FF      240.6 ps         332.9 ps
 =========== ======== ======= ================ ================
+
+The command and completion interfaces have one output each (cmd_ready,
+cpl_ready), and the scan interface has only scan_out.
 
 Pins
 ====
@@ -165,7 +171,7 @@ and interface, and it is written from the placed database, so it matches the
 LEF and the DEF. A position is the distance of the pin's centre from the
 south-west corner of the die, along its edge.
 
-The positions below are those that the floorplan of commit 33335d0 places.
+The positions below are those of runs r10 and r11.
 Where a range is listed, fab_in or fab_out bits take every fifth track of it
 and the other pins take the tracks between.
 
@@ -210,14 +216,16 @@ chip must keep its own drop to the block's pins within its limit for the rail
 minus the block's measured drop.
 
 ============== ==================== ==============================
-rail           block drop           left to the parent (of 2.5%)
+rail           block drop           left to the parent within 2.5%
 ============== ==================== ==============================
-VDD
-VSS
+VDD            1.17% (8.2 mV)       1.33% (9.3 mV)
+VSS            1.14% (8.0 mV)       1.36% (9.5 mV)
 ============== ==================== ==============================
 
-The block's drop rests on estimated macro powers (melkweg_wc Specification,
-section Power grid), so it is an estimate.
+The figures come from sign-off's IR check in run r11, on a final database
+with the same wiring and grid as the delivered one (585,043 um of wire in
+both). The block's drop rests on estimated macro powers (melkweg_wc
+Specification, section Power grid), so it is an estimate.
 
 Resets
 ======
@@ -252,7 +260,7 @@ each from scan_in[i] to scan_out[i]. The reset synchronizer flops are on no
 chain.
 
 ======= ========= ========================== =====================================
-chains  clock     flops                      length (run of commit 33335d0)
+chains  clock     flops                      length (runs r10 and r11)
 ======= ========= ========================== =====================================
 0 to 2  fab_clk   fabric stages              384 each
 3 to 15 core_clk  core and AXI4-Lite flops   515 or 516 (6,704 on 13 chains)
@@ -398,28 +406,29 @@ physical cells and the shift SDC in OpenROAD. The Vt report reads the GDS. The
 check also compares every pin of the abstract with the pin order, and
 the operating point of each model with the kit's library of its corner. The
 earliest and latest change of the outputs and the clock insertion delays in
-the tables above are printed by the check.
+the tables above are printed by the check, whose report is model_check.txt in
+the reports folder of the build.
 
-In a dry run on the routed database of the run of commit 33335d0, with the
-parasitics extracted from it before the timing ECO, the models matched the
-block within 0.87 ps on every sampled port (inputs exactly, outputs up to
-0.87 ps pessimistic). The check failed on three bad copies of those views. With the TT model removed it stopped at once. With the SS
-model copied in place of the FF model it failed on 79 items, among them the
-operating point. With every arc of the ``cmd_`` and ``rsp_`` pins 25 ps later
-in the SS model (test input model_doctored.tcl), it failed on exactly those
-ports at SS:
+On the views of run r11's final database the models matched the block
+within 0.93 ps on every sampled port (inputs exactly, outputs up to 0.93 ps
+pessimistic), and the check passed. It failed on three bad copies of those
+views. With the TT model removed it stopped at once. With the SS model copied
+in place of the FF model it failed on 79 items, among them the operating
+point. With every arc of the ``cmd_`` and ``rsp_`` pins 25 ps later in the SS
+model (test input model_doctored.tcl), it failed on exactly those ports at
+SS:
 
 .. code-block:: text
 
    largest difference command      25.00 ps
    largest difference response     25.00 ps
-   FAIL cmd_desc[0] setup at ss: model slack 1254.16 ps against 1279.16 ps, off by more than 2.0 ps
-   FAIL cmd_desc[0] hold at ss: model slack -277.34 ps against -252.34 ps, off by more than 2.0 ps
-   FAIL rsp_data[0] setup at ss: model slack 228.46 ps against 252.96 ps, off by more than 2.0 ps
-   FAIL rsp_ready hold at ss: model slack -255.35 ps against -230.35 ps, off by more than 2.0 ps
+   FAIL cmd_desc[0] setup at ss: model slack 1265.1 ps against 1290.1 ps, off by more than 2.0 ps
+   FAIL cmd_desc[0] hold at ss: model slack -284.11 ps against -259.11 ps, off by more than 2.0 ps
+   FAIL rsp_data[0] setup at ss: model slack 184.15 ps against 208.96 ps, off by more than 2.0 ps
+   FAIL rsp_ready hold at ss: model slack -230.93 ps against -205.93 ps, off by more than 2.0 ps
    MODEL CHECK FAIL
 
-An earlier dry run, on the clock-tree database with parasitics estimated from
+A dry run on run r10's clock-tree database, with parasitics estimated from
 placement, showed why the models are written without boundary conditions.
 With the functional constraints' 4 fF output load kept, every clock-to-output
 arc was 12 to 15 ps late at SS, because the parent counts its load again.
