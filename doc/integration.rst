@@ -85,6 +85,10 @@ fab_clk   SS      250.1 ps          371.6 ps
 fab_clk   FF      142.9 ps          251.7 ps
 ========= ======= ================= =================
 
+The port budgets count from the mean arrival at the port registers, which
+sign-off measured in run r11 at 401.7 ps (SS), 286.3 ps (TT) and 220.8 ps (FF)
+for core_clk and at 330.4 ps (SS) for fab_clk.
+
 Port budgets
 ============
 
@@ -222,9 +226,9 @@ VDD            1.17% (8.2 mV)       1.33% (9.3 mV)
 VSS            1.14% (8.0 mV)       1.36% (9.5 mV)
 ============== ==================== ==============================
 
-The figures come from sign-off's IR check in run r11, on a final database
-with the same wiring and grid as the delivered one (585,043 um of wire in
-both). The block's drop rests on estimated macro powers (melkweg_wc
+The figures come from sign-off's IR check in run r11, on the final database
+that preceded commit caf21bf, whose grid and wires are those of the delivered
+one apart from the router's patches. The block's drop rests on estimated macro powers (melkweg_wc
 Specification, section Power grid), so it is an estimate.
 
 Resets
