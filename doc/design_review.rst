@@ -349,9 +349,12 @@ Findings of models, testbench and flow
      - The pair's last positions are registered in D and W makes one compare.
        The allocation is registered at W and applied at the next edge, and
        the READ command reaches egress one cycle later.
-     - run mapping (64 balancer choices checked exactly). Placed timing still
-       fails on the W-cycle compare (-457 ps in the placement at 16 drives),
-       so this case is open
+     - run mapping (64 balancer choices checked exactly). At 12 drives the
+       W-cycle compare meets timing in run r11: the worst path through the
+       read balancer has +20.2 ps at SS on the final parasitics (into
+       u_drive_queues.next_slot) and the worst endpoint inside it +43.3 ps,
+       and the signed setup slack of the block is +4.9 ps. The -457 ps of the
+       first placement at 16 drives was not rerun
 
 Mutants
 =======
