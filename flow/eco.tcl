@@ -44,6 +44,43 @@ proc lvt_twin {inst} {
   return $twin
 }
 
+# Vt recovery: every LVT cell goes back to RVT where setup and hold stay as they were or met, the flops
+# and clock buffers first, since the Vt plan keeps those RVT
+proc rvt_twin {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin] || [[ord::get_db] findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+set lvt_first {}
+set lvt_rest {}
+foreach inst [$block getInsts] {
+  if {[rvt_twin $inst] eq ""} {
+    continue
+  }
+  if {[regexp {^(SDF|DFF|DLL|ICG)} [[$inst getMaster] getName]] || [string match clkbuf* [$inst getName]]} {
+    lappend lvt_first $inst
+  } else {
+    lappend lvt_rest $inst
+  }
+}
+set recovered 0
+set setup_floor [expr {min([sta::worst_slack -max], 0.0)}]
+set hold_floor [expr {min([sta::worst_slack -min], 0.0)}]
+foreach inst [concat $lvt_first $lvt_rest] {
+  set master [[$inst getMaster] getName]
+  replace_cell [$inst getName] [rvt_twin $inst]
+  if {[sta::worst_slack -max] < $setup_floor || [sta::worst_slack -min] < $hold_floor} {
+    replace_cell [$inst getName] $master
+  } else {
+    incr recovered
+  }
+}
+puts [format "eco: %d of %d LVT cells back to RVT (%d flops and clock buffers among the LVT); setup %.1f ps, hold %.1f ps" \
+  $recovered [expr {[llength $lvt_first] + [llength $lvt_rest]}] [llength $lvt_first] \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+
 # setup: each round swaps every RVT cell on the worst path of each failing endpoint
 set swapped 0
 for {set round 0} {$round < 20} {incr round} {
@@ -75,13 +112,6 @@ for {set round 0} {$round < 20} {incr round} {
 }
 
 # hold: an LVT cell on the path of a hold miss goes back to RVT, unless that breaks setup
-proc rvt_twin {inst} {
-  set master [[$inst getMaster] getName]
-  if {[string match clkbuf* [$inst getName]] || ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} {
-    return ""
-  }
-  return $twin
-}
 set restored 0
 set ends [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1]
 foreach end $ends {
