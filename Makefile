@@ -20,7 +20,7 @@ export TERM ?= dumb
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all setup synth floorplan global-place place cts global-route route eco final gds views model signoff ci ci-flow \
+.PHONY: all setup synth floorplan global-place place cts port-clocks global-route route eco final gds views model signoff ci ci-flow \
   floorplan-check chain-flush passthrough-check vt-report clean FORCE
 
 OPENROAD = openroad -exit -no_init
@@ -99,10 +99,20 @@ $(BUILD)/cts.hash: $(BUILD)/detailed.odb flow/config.tcl flow/load.tcl flow/timi
 $(BUILD)/cts.odb: $(BUILD)/cts.hash
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
+# port registers onto the leaves nearest their clock's mean arrival, on global-route parasitics
+port-clocks: $(BUILD)/port_clocks.odb
+
+$(BUILD)/port_clocks.hash: $(BUILD)/cts.odb flow/config.tcl flow/load.tcl flow/timing.tcl flow/port_clocks.tcl \
+  $(SDC_FUNC) FORCE
+	$(hash_inputs)
+
+$(BUILD)/port_clocks.odb: $(BUILD)/port_clocks.hash
+	$(OPENROAD) flow/port_clocks.tcl 2>&1 | tee $(LOGS)/port_clocks.log
+
 # global routing and the repair on its parasitics
 global-route: $(BUILD)/global_route.odb
 
-$(BUILD)/global_route.hash: $(BUILD)/cts.odb flow/config.tcl flow/load.tcl flow/timing.tcl \
+$(BUILD)/global_route.hash: $(BUILD)/port_clocks.odb flow/config.tcl flow/load.tcl flow/timing.tcl \
   flow/global_route.tcl flow/reports.tcl $(SDC_FUNC) FORCE
 	$(hash_inputs)
 

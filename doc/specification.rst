@@ -519,6 +519,18 @@ no clock group is declared. The fabric bus enters on the west edge and leaves
 on the east edge through exactly two registers, because both neighbours count
 on that latency.
 
+The tree builder uses RVT BUFx4, BUFx8 and BUFx12 with sink clustering. The
+memories' clock pins are taken off before the tree is built, and each memory
+then hangs on a buffer of its own one level above the nearest leaf of the
+register tree. A register that the builder leaves on a branch net moves to the
+nearest leaf buffer. Port budgets count from the mean clock arrival at the
+registers, so a register at a data port must be clocked within 5% of the
+period of that mean. The placement estimate of the tree stage sees less than
+half of the routed spread (run r11), so the port registers are judged again on
+global-route parasitics. One more than 30 ps from the mean moves to a leaf
+within 30 um whose registers are clocked nearer the mean, and a leaf keeps at
+least one of its own registers.
+
 Memories
 ========
 

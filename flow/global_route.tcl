@@ -1,5 +1,5 @@
 source flow/config.tcl
-set input_db $results/cts.odb
+set input_db $results/port_clocks.odb
 source flow/load.tcl
 set ::clock_tree_built 1
 source flow/timing.tcl
