@@ -141,3 +141,14 @@ every figure rests on the typical-only SRAM views derated by 10%, so they are es
      - 0 (deck, after caf21bf)
      - 62,957 with taps
      - 7,320 (signed)
+   * - r12_port_clocks
+     - 7bb4f2c (flow 0d7380b)
+     - 12
+     - whole sign-off, SIGNOFF PASS
+     - -28.7 (global route), -11.2 (routed), +4.2 (signed)
+     - 0 (signed)
+     - +2.9 (signed, FF)
+     - 0
+     - 0 (deck)
+     - 63,140 with taps
+     - 7,334 (signed)

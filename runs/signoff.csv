@@ -3,16 +3,16 @@ melkweg_wc,bench_admit_latency,5
 melkweg_wc,bench_destage_cycles,4096
 melkweg_wc,bench_fabric_latency,2
 melkweg_wc,bench_lookup_cycles,2
-melkweg_wc,cell_area_um2,7319.57
+melkweg_wc,cell_area_um2,7333.87
 melkweg_wc,core_area_um2,42830.2
 melkweg_wc,die_area_um2,43784.3
 melkweg_wc,excepted_endpoints,24
 melkweg_wc,exceptions,6
-melkweg_wc,hold_slack_ns,0.003214
+melkweg_wc,hold_slack_ns,0.0029
 melkweg_wc,max_delays_ns,1.111
 melkweg_wc,period_ns,1.111
-melkweg_wc,power_mw,91.1323
-melkweg_wc,setup_slack_ns,0.004933
+melkweg_wc,power_mw,91.3303
+melkweg_wc,setup_slack_ns,0.004155
 melkweg_wc,synth_cells,39365
 melkweg_wc,timed_endpoints,36670
-melkweg_wc,wire_length_um,585043
+melkweg_wc,wire_length_um,589033

@@ -9,7 +9,7 @@ macros, built from RVT and LVT cells only (no SLVT), for 900 MHz at SS (0.63 V, 
 
 ![layout of the routed block, drawn by scripts/layout_picture.py](runs/layout.png)
 
-The picture is the final database of run r11 (293.76 x 145.80 um core). The tag banks stand along the
+The picture is the final database of run r12 (293.76 x 145.80 um core). The tag banks stand along the
 north edge and the dirty and in-flight banks along the south edge of the west region, the drive queues in
 the north-east and the staging banks in the south-east. The ddr_ pins sit on the south edge between the
 in-flight and staging banks, where the standard-cell rows reach it. The two fabric stages fill 12 um
@@ -17,38 +17,37 @@ columns along the west and east core edges.
 
 ## Targets and results
 
-All figures come from run r11 ([runs/r11_main_run.rst](runs/r11_main_run.rst), RTL commit 7bb4f2c,
-`signoff run --record`, key lines in [runs/signoff_r11.txt](runs/signoff_r11.txt)) unless the row names
-another source. Routing, DRC and LVS were signed again after the flow fix of commit caf21bf, which changed
-the GDS and the ECO stage's database but no figure. Figures that rest on the typical-only SRAM views
+All figures come from run r12 ([runs/r12_port_clocks.rst](runs/r12_port_clocks.rst), RTL commit 7bb4f2c,
+flow commit 0d7380b, `signoff run --record`, key lines in [runs/signoff_r12.txt](runs/signoff_r12.txt))
+unless the row names another source. Figures that rest on the typical-only SRAM views
 (timing derated by 10%, power and drop) are estimates.
 
 | target | specification | measured | from | state |
 |---|---|---|---|---|
-| setup at SS with 5% OCV, mode func | slack >= 0 at 900 MHz | +4.9 ps (u_completion_unit.check_item into u_drive_queues.next_slot) | r11 sign-off | met |
-| setup, mode shift (100 MHz) | slack >= 0 | +5,365 ps (output setup) | r11 sign-off | met |
-| hold at SS and FF, both modes | slack >= 0 | +3.2 ps at FF (scan shift into u_lookup_pipeline.fifo_entry), +25.9 ps at SS | r11 sign-off | met |
-| no SLVT in netlist, DEF and GDS | 0 cells | 0 in synth.v, final.def and final.gds | r11 Vt report | met |
-| RVT share of standard cells | >= 25% | 96.4% (52,770 RVT, 1,951 LVT; taps, filler and decap not counted) | r11 Vt report of the DEF and GDS | met |
+| setup at SS with 5% OCV, mode func | slack >= 0 at 900 MHz | +4.2 ps (u_read_balancer.last_b_q into u_lookup_pipeline.fifo_entry) | r12 sign-off | met |
+| setup, mode shift (100 MHz) | slack >= 0 | met in every corner | r12 sign-off | met |
+| hold at SS and FF, both modes | slack >= 0 | +2.9 ps at FF, +20.4 ps at SS | r12 sign-off | met |
+| no SLVT in netlist, DEF and GDS | 0 cells | 0 in synth.v, final.def and final.gds | r12 Vt report | met |
+| RVT share of standard cells | >= 25% | 97.0% (53,255 RVT, 1,649 LVT; taps, filler and decap not counted) | r12 Vt report of the DEF and GDS | met |
 | command to admit or stall response | <= 6 cycles | 5 (4 or 5 with the slot phase) | bench, run workload | met |
 | set state written in one cycle seen by the next slot | next cycle | back-to-back same-set cases pass | bench, run commands | met |
 | lookup rate | one every 2 cycles | 2.0 cycles a lookup | bench, run workload | met |
 | 64 KiB line destaged to both copies | <= 4,096 cycles | 4,096 | bench, run workload | met |
-| pass-through | exactly 2 fabric cycles | 2 cycles; two fab_clk registers on all 576 bits | bench; pass-through check on r11 | met |
-| static IR drop per rail | <= 2.5% | 1.17% VDD, 1.14% VSS at 91.1 mW | r11 sign-off | met |
-| DRC, routing and LVS | clean | clean (deck on 90 of 450 windows, no class beyond a stock block's) | `--only routing,drc,lvs` after caf21bf | met |
-| clock pin slew at TT | <= 60 ps | 28.2 ps | r11 sign-off | met |
-| registers at ports near the mean clock arrival | within 5% of the period | core_clk 76.9 ps against 55.6 ps (90 of 1,406 port registers over), fab_clk 63.0 ps against 62.5 ps (32 of 1,152) at SS | r11 sign-off | open |
-| slew, capacitance, port buffers | Liberty limits, a buffer at each port | 0 pins over, every port buffered | r11 sign-off | met |
-| scan | 16 chains, 3 fabric of 384, 13 core within 10% | 16 chains, 7,856 flops flushed | chain flush on r11 | met |
+| pass-through | exactly 2 fabric cycles | 2 cycles; two fab_clk registers on all 576 bits | bench; pass-through check on r12 | met |
+| static IR drop per rail | <= 2.5% | 1.17% VDD, 1.14% VSS at 91.3 mW | r12 sign-off | met |
+| DRC, routing and LVS | clean | clean (deck on 90 of 450 windows, no class beyond a stock block's) | r12 sign-off | met |
+| clock pin slew at TT | <= 60 ps | met (at most 60 ps) | r12 sign-off | met |
+| registers at ports near the mean clock arrival | within 5% of the period | core_clk 50.0 ps against 55.6 ps, fab_clk 26.3 ps against 62.5 ps at SS, no register over (r11: 76.9 ps) | r12 sign-off | met |
+| slew, capacitance, port buffers | Liberty limits, a buffer at each port | 0 pins over, every port buffered | r12 sign-off | met |
+| scan | 16 chains, 3 fabric of 384, 13 core within 10% | 16 chains, 7,856 flops flushed | chain flush on r12 | met |
 | size | about 50,000 cells as placed | 56,179 placed with taps at NUM_DRIVES 12 (39,365 at synthesis) | r11 | planned size corrected in the specification |
-| die area (goal) | <= 43,785 um2 | 43,784 um2 | r11 sign-off | met |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs, 99.6% lines, 98.9% branches, 29 of 30 and 19 of 20 | r11 sign-off | met |
+| die area (goal) | <= 43,785 um2 | 43,784 um2 | r12 sign-off | met |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs, 99.6% lines, 98.9% branches, 29 of 30 and 19 of 20 | r12 sign-off | met |
 
-The block is **not signed off**. The last whole `signoff run` (r11) ended with SIGNOFF FAIL. Its routing,
-DRC and LVS failures came from the flow and pass since caf21bf, and the one miss left is the port skew
-in [signoff/pending](signoff/pending). Setup, hold, IR drop, DRC and the clock pin slew, the misses of
-r06, are met.
+The last whole `signoff run` (r12) ended with **SIGNOFF PASS**, and the pending list is empty. The
+margins are thin (setup +4.2 ps, hold +2.9 ps). Not yet done: one `make signoff` from an empty build
+folder in a single run (r12's stages before the tree come from r11's run of the same inputs) and the
+release record.
 
 ## Documents
 
