@@ -184,9 +184,12 @@ views: $(BUILD)/final.gds
 	  $(PLATFORM)/lef/asap7sc7p5t_*.lef $(PLATFORM)/lib/asap7sc7p5t_*_TT_*.lib | tee $(VIEWS)/$(DESIGN)_vt.txt
 	VIEWS=$(VIEWS) WORK=$(BUILD)/model_check tclsh scripts/model_check.tcl | tee $(BUILD)/reports/model_check.txt
 
-# the whole block to GDS, then sign-off and the project's own checks
+# the whole block to GDS, then sign-off and the project's own checks; a release run adds
+# SIGNOFF_FLAGS="-j 12 --release --record" (release bars, figures written to runs/signoff.csv)
+SIGNOFF_FLAGS ?= -j $(CORES)
+
 signoff: $(BUILD)/final.gds views
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	tclsh scripts/vt_report.tcl $(BUILD)/synth.v $(BUILD)/final.def $(BUILD)/final.gds
 	DB=$(BUILD)/final.odb FLOORPLAN_DB=$(BUILD)/floorplan.odb $(OPENROAD) scripts/floorplan_check.tcl
 	bash scripts/four_state.sh
