@@ -316,7 +316,9 @@ beat and egr_data_last its last. A WRITE command travels before or on the same
 beat as its first data beat. Beats of one command stay in order, but the
 beats of copy A and copy B of a line alternate in runs of up to 256 beats (one
 staging bank). A WRITE that is aborted stops sending beats and never marks a
-last beat.
+last beat. egr_data_first and egr_data_last carry meaning only while
+egr_data_valid is high. A core reset clears both, and they stay 0 until the
+first data beat after it.
 
 ========= ======== ======================================================
 status    name     meaning

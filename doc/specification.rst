@@ -856,7 +856,8 @@ Skew at the port registers is judged by the clocks check of ``signoff``.
 The testbench has these known gaps. Two mutants of the standard draw survive:
 one changes the slot choice only when a drive has no free slot, when no slot
 is allocated, and one forces a bit that every READ already carries. The
-egress first and last flags are checked at 0 after a core reset, a value that
-the interface document does not state while egr_data_valid is low. Figures
+egress first and last flags are checked at 0 after a core reset, as the
+melkweg_wc Interface document (section Drive commands and data) states; they are not checked
+while egr_data_valid is low at any other time. Figures
 marked with a run come from that run of the runs table. Every other figure in
 this document is a derivation or an estimate.
