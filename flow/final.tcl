@@ -1,8 +1,6 @@
 source flow/config.tcl
 set input_db $results/eco.odb
 source flow/load.tcl
-set ::clock_tree_built 1
-source flow/timing.tcl
 
 # views of the routed block, written before extraction, which drops the router's patches
 write_db $results/final.odb
@@ -20,6 +18,11 @@ write_spef $results/final.spef
 foreach corner $corners {
   read_spef -corner $corner $results/final.spef
 }
+
+# constraints after the parasitics, since the port budgets' reference pins are chosen by clock arrival
+# when the SDC is read; read before, they were chosen on arrivals without wires, one of them 8 ps late
+set ::clock_tree_built 1
+source flow/timing.tcl
 
 set stage final
 source flow/reports.tcl
