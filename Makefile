@@ -185,7 +185,8 @@ views: $(BUILD)/final.gds
 	VIEWS=$(VIEWS) WORK=$(BUILD)/model_check tclsh scripts/model_check.tcl | tee $(BUILD)/reports/model_check.txt
 
 # the whole block to GDS, then sign-off and the project's own checks; a release run adds
-# SIGNOFF_FLAGS="-j 12 --release --record" (release bars, figures written to runs/signoff.csv)
+# SIGNOFF_FLAGS="-j 12 --release" (the release bars). The sign-off command refuses --record with
+# --release, since a release compares its figures with the record: record in a run of its own.
 SIGNOFF_FLAGS ?= -j $(CORES)
 
 signoff: $(BUILD)/final.gds views
