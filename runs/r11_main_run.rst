@@ -74,6 +74,6 @@ the mean, which is nearer the routed figures.
 
 Also read in this run: the worst path through the read balancer (review finding F10) has +20.2 ps at
 SS on the final parasitics (u_read_balancer.last_b_q into u_drive_queues.next_slot), and the worst
-endpoint inside the balancer +43.3 ps. The project's own checks on the final database passed: chain
-flush, pass-through check, floorplan check and the four-state run (16 controls known over 1,060
-cycles).
+endpoint inside the balancer +43.3 ps. The project's own checks passed: chain
+flush and pass-through check on the final database, the four-state run (16 controls known over 1,060
+cycles), and the floorplan check on the placed database only (on a routed one it stopped, see r13).

@@ -64,8 +64,10 @@ checks passed and frozen, antenna, rebuilt, levels, faults and record not applic
    power    total 91.33 mW on the run test=workload, mode func, corner TT
    SIGNOFF PASS melkweg_wc: 28 passed
 
-The project's own checks on the final database passed: chain flush (16 chains, 7,856 flops),
-pass-through check (576 bits), floorplan check and the four-state run. The Vt report of the DEF and
+The project's own checks passed: chain flush (16 chains, 7,856 flops) and pass-through check
+(576 bits) on the final database, the four-state run on the RTL, and the floorplan check on the
+placed database only. On a routed database the floorplan check stopped at its wire loop (found in
+r13). The Vt report of the DEF and
 GDS gives 53,255 RVT (97.0%), 1,649 LVT and 0 SLVT.
 
 Not run on r12: `make signoff` from an empty build folder in one go. The stages up to the tree come

@@ -352,15 +352,32 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        incr high_wires
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+
+  # the decoder gives the layer of every path, point and patch, and a via's upper layer
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set high 0
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+      $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_RECT]} {
+      set layer [$decoder getLayer]
+    } else {
+      continue
+    }
+    if {[$layer getRoutingLevel] > $top_level} {
+      set high 1
     }
   }
+  incr high_wires $high
 }
-check {$high_wires == 0} "no signal wire above M7 ($high_wires)"
+check {$high_wires == 0} "no signal net has a wire above M7 ($high_wires)"
 set strap_layers {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
