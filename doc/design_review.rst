@@ -353,8 +353,11 @@ Findings of models, testbench and flow
        W-cycle compare meets timing in run r11: the worst path through the
        read balancer has +20.2 ps at SS on the final parasitics (into
        u_drive_queues.next_slot) and the worst endpoint inside it +43.3 ps,
-       and the signed setup slack of the block is +4.9 ps. The -457 ps of the
-       first placement at 16 drives was not rerun
+       and the signed setup slack of the block is +4.9 ps. In the release
+       run r14 the block's worst path starts in the balancer
+       (u_read_balancer.last_b_q[34] into u_lookup_pipeline.fifo_entry[0][63],
+       +4.2 ps signed). The -457 ps of the first placement at 16 drives was
+       not rerun
 
 Mutants
 =======

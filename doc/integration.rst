@@ -48,9 +48,9 @@ kit ships no layout for them.
 
 The Vt report counts cells and area by Vt and by the kit's library family
 (AO, INVBUF, OA, SEQ, SIMPLE) in each of the three files, and fails on any
-SLVT cell or on an RVT share below 25%. In run r11 the netlist, the DEF and
-the GDS each hold 52,770 RVT cells (96.4%, 7,105 um2) and 1,951 LVT cells
-(214 um2), and no SLVT cell.
+SLVT cell or on an RVT share below 25%. In run r14 the netlist, the DEF and
+the GDS each hold 53,255 RVT cells (97.0%, 7,155 um2) and 1,649 LVT cells
+(179 um2), and no SLVT cell.
 
 Clocks
 ======
@@ -74,20 +74,22 @@ fabric bus needs no synchronizer at this block.
 
 The insertion delay of each clock is the shortest and the longest clock tree
 path in the timing models, from the port to the registers' clock pins (run
-r11, final database).
+r14, final database).
 
 ========= ======= ================= =================
 clock     corner  shortest          longest
 ========= ======= ================= =================
-core_clk  SS      180.7 ps          442.4 ps
-core_clk  FF      100.4 ps          268.5 ps
-fab_clk   SS      250.1 ps          371.6 ps
-fab_clk   FF      142.9 ps          251.7 ps
+core_clk  SS      180.2 ps          443.1 ps
+core_clk  FF      100.5 ps          270.1 ps
+fab_clk   SS      265.2 ps          326.4 ps
+fab_clk   FF      158.3 ps          213.7 ps
 ========= ======= ================= =================
 
 The port budgets count from the mean arrival at the port registers, which
-sign-off measured in run r11 at 401.7 ps (SS), 286.3 ps (TT) and 220.8 ps (FF)
-for core_clk and at 330.4 ps (SS) for fab_clk.
+sign-off measured in run r14 at 400.8 ps (SS), 285.3 ps (TT) and 219.9 ps (FF)
+for core_clk and at 323.9 ps (SS) for fab_clk. Every port register is clocked
+within 50.0 ps of that mean at SS (core_clk, limit 55.6 ps) and within 26.3 ps
+(fab_clk, limit 62.5 ps).
 
 Port budgets
 ============
@@ -136,29 +138,29 @@ hold on the block's outputs with the models sees them change later than they
 do. Hold at the parent's registers behind these outputs must be signed on the
 block's netlist and SPEF, or against the earliest change in the table below.
 Times are counted from the clock edge at the port, with the port loaded by
-4 fF (run r11, final database).
+4 fF (run r14, final database).
 
 =========== ======== ======= ================ ================
 interface   clock    corner  earliest change  latest change
 =========== ======== ======= ================ ================
-command     core_clk SS      658.7 ps         841.3 ps
-response    core_clk SS      539.8 ps         937.2 ps
-egress      core_clk SS      528.9 ps         832.0 ps
-completion  core_clk SS      621.5 ps         794.7 ps
-ddr         core_clk SS      517.0 ps         736.1 ps
-lite        core_clk SS      344.7 ps         569.9 ps
-scan        core_clk SS      511.1 ps         748.9 ps
-scan        fab_clk  SS      577.7 ps         737.6 ps
-fabric_out  fab_clk  SS      416.0 ps         550.5 ps
-command     core_clk FF      353.0 ps         443.3 ps
-response    core_clk FF      295.6 ps         500.8 ps
-egress      core_clk FF      287.7 ps         457.4 ps
-completion  core_clk FF      345.8 ps         422.6 ps
-ddr         core_clk FF      280.3 ps         397.5 ps
-lite        core_clk FF      182.8 ps         286.0 ps
-scan        core_clk FF      271.4 ps         428.6 ps
-scan        fab_clk  FF      324.1 ps         442.5 ps
-fabric_out  fab_clk  FF      240.6 ps         332.9 ps
+command     core_clk SS      655.5 ps         860.9 ps
+response    core_clk SS      536.3 ps         906.0 ps
+egress      core_clk SS      528.1 ps         848.5 ps
+completion  core_clk SS      613.4 ps         822.9 ps
+ddr         core_clk SS      518.6 ps         769.2 ps
+lite        core_clk SS      343.6 ps         569.6 ps
+scan        core_clk SS      509.9 ps         790.7 ps
+scan        fab_clk  SS      638.7 ps         730.4 ps
+fabric_out  fab_clk  SS      405.4 ps         553.2 ps
+command     core_clk FF      351.4 ps         453.9 ps
+response    core_clk FF      295.4 ps         484.2 ps
+egress      core_clk FF      288.5 ps         475.3 ps
+completion  core_clk FF      339.1 ps         430.3 ps
+ddr         core_clk FF      281.5 ps         408.4 ps
+lite        core_clk FF      182.6 ps         286.1 ps
+scan        core_clk FF      270.5 ps         434.4 ps
+scan        fab_clk  FF      353.2 ps         396.2 ps
+fabric_out  fab_clk  FF      232.0 ps         304.8 ps
 =========== ======== ======= ================ ================
 
 The command and completion interfaces have one output each (cmd_ready,
@@ -175,7 +177,8 @@ and interface, and it is written from the placed database, so it matches the
 LEF and the DEF. A position is the distance of the pin's centre from the
 south-west corner of the die, along its edge.
 
-The positions below are those of runs r10 and r11.
+The positions below are those of the pin order view of run r14, and runs r10
+to r13 had the same.
 Where a range is listed, fab_in or fab_out bits take every fifth track of it
 and the other pins take the tracks between.
 
@@ -226,10 +229,10 @@ VDD            1.17% (8.2 mV)       1.33% (9.3 mV)
 VSS            1.14% (8.0 mV)       1.36% (9.5 mV)
 ============== ==================== ==============================
 
-The figures come from sign-off's IR check in run r11, on the final database
-that preceded commit caf21bf, whose grid and wires are those of the delivered
-one apart from the router's patches. The block's drop rests on estimated macro powers (melkweg_wc
-Specification, section Power grid), so it is an estimate.
+The figures come from sign-off's IR check in run r14, on the delivered final
+database, at 91.3 mW (TT, the functional workload). The block's drop rests on
+estimated macro powers (melkweg_wc Specification, section Power grid), so it is
+an estimate.
 
 Resets
 ======
@@ -264,7 +267,7 @@ each from scan_in[i] to scan_out[i]. The reset synchronizer flops are on no
 chain.
 
 ======= ========= ========================== =====================================
-chains  clock     flops                      length (runs r10 and r11)
+chains  clock     flops                      length (runs r10 to r14)
 ======= ========= ========================== =====================================
 0 to 2  fab_clk   fabric stages              384 each
 3 to 15 core_clk  core and AXI4-Lite flops   515 or 516 (6,704 on 13 chains)
@@ -276,6 +279,18 @@ ones, and the list is cut into equal chains in that order. The scan flop
 (SDFHx1) has only an inverted output, and each flop's scan input takes the
 previous flop's QN, so the data is inverted at every flop along a chain. The
 chain list view gives every chain's flops from scan_in to scan_out.
+
+In shift mode scan_en holds the lite clock gate's SE at 1, and OpenSTA passes
+no clock edge through a gate held open that way. It warns that lite_clk's
+source pin has no path from core_clk and starts lite_clk at the gate, without
+the 125.3 ps (SS) from core_clk to the gate's output. Read so, the delivered shift
+constraints show the lite_clk to core_clk paths up to 53.2 ps short of hold at
+SS (u_lite_regs.w_data_q[15] to u_lite_regs.window_data[15]), a path that has
++72.1 ps in func mode at SS (run r14, views on the delivered netlist and SPEF).
+Sign-off times through the gate and passes hold in shift mode (+2.9 ps at FF,
++20.4 ps at SS, run r14). A parent that times shift mode in OpenSTA adds the
+gate's core_clk latency to lite_clk with ``set_clock_latency -source``, or
+takes these paths from the block's sign-off.
 
 DDR port
 ========
@@ -411,12 +426,17 @@ check also compares every pin of the abstract with the pin order, and
 the operating point of each model with the kit's library of its corner. The
 earliest and latest change of the outputs and the clock insertion delays in
 the tables above are printed by the check, whose report is model_check.txt in
-the reports folder of the build.
+the reports folder of the build. It also prints, for the record and without
+judging it, the worst slack that OpenSTA finds on the delivered netlist, SPEF
+and SDC of each mode. In run r14 that reads +141.1 ps setup and +16.3 ps hold
+in func mode (TT) and -53.2 ps hold in shift mode (SS), for the reason given in
+section Scan.
 
-On the views of run r11's final database the models matched the block
-within 0.93 ps on every sampled port (inputs exactly, outputs up to 0.93 ps
-pessimistic), and the check passed. It failed on three bad copies of those
-views. With the TT model removed it stopped at once. With the SS model copied
+On the views of run r14's final database the models matched the block
+within 0.79 ps on every sampled port (inputs exactly, outputs up to 0.79 ps
+pessimistic; 110 setup and 58 hold comparisons), and the check passed. On run
+r11's views it had matched within 0.93 ps, and it failed on three bad copies of
+those views. With the TT model removed it stopped at once. With the SS model copied
 in place of the FF model it failed on 79 items, among them the operating
 point. With every arc of the ``cmd_`` and ``rsp_`` pins 25 ps later in the SS
 model (test input model_doctored.tcl), it failed on exactly those ports at

@@ -152,3 +152,25 @@ every figure rests on the typical-only SRAM views derated by 10%, so they are es
      - 0 (deck)
      - 63,140 with taps
      - 7,334 (signed)
+   * - r13_release_attempts
+     - 7bb4f2c (commit 191d7d0)
+     - 12
+     - `make signoff` from a clean checkout, SIGNOFF PASS with the release bars, then the floorplan check stopped
+     - -28.7 (global route), +4.2 (final report and signed)
+     - 0 (signed)
+     - +2.9 (final report and signed, FF)
+     - 0
+     - 0 (deck)
+     - 63,140 with taps
+     - 7,334 (signed)
+   * - r14_release
+     - 7bb4f2c (release 1.0, commit 0610a70)
+     - 12
+     - one `make signoff` from a clean checkout, SIGNOFF PASS with the release bars, every own script passed
+     - -28.7 (global route), +4.2 (final report and signed)
+     - 0 (signed)
+     - +2.9 (final report and signed, FF)
+     - 0
+     - 0 (deck)
+     - 63,140 with taps
+     - 7,334 (signed)

@@ -9,7 +9,7 @@ macros, built from RVT and LVT cells only (no SLVT), for 900 MHz at SS (0.63 V, 
 
 ![layout of the routed block, drawn by scripts/layout_picture.py](runs/layout.png)
 
-The picture is the final database of run r12 (293.76 x 145.80 um core). The tag banks stand along the
+The picture is the final database of release 1.0, run r14 (293.76 x 145.80 um core). The tag banks stand along the
 north edge and the dirty and in-flight banks along the south edge of the west region, the drive queues in
 the north-east and the staging banks in the south-east. The ddr_ pins sit on the south edge between the
 in-flight and staging banks, where the standard-cell rows reach it. The two fabric stages fill 12 um
@@ -17,37 +17,56 @@ columns along the west and east core edges.
 
 ## Targets and results
 
-All figures come from run r12 ([runs/r12_port_clocks.rst](runs/r12_port_clocks.rst), RTL commit 7bb4f2c,
-flow commit 0d7380b, `signoff run --record`, key lines in [runs/signoff_r12.txt](runs/signoff_r12.txt))
-unless the row names another source. Figures that rest on the typical-only SRAM views
+All figures come from run r14, the release run of release 1.0 ([runs/r14_release.rst](runs/r14_release.rst)):
+one `make signoff` from a clean checkout of commit 0610a70 (RTL 7bb4f2c, flow 146a7a2), sign-off with the
+release bars, key lines in [runs/signoff_r14.txt](runs/signoff_r14.txt). A row that names another source
+says so. Figures that rest on the typical-only SRAM views
 (timing derated by 10%, power and drop) are estimates.
 
 | target | specification | measured | from | state |
 |---|---|---|---|---|
-| setup at SS with 5% OCV, mode func | slack >= 0 at 900 MHz | +4.2 ps (u_read_balancer.last_b_q into u_lookup_pipeline.fifo_entry) | r12 sign-off | met |
-| setup, mode shift (100 MHz) | slack >= 0 | met in every corner | r12 sign-off | met |
-| hold at SS and FF, both modes | slack >= 0 | +2.9 ps at FF, +20.4 ps at SS | r12 sign-off | met |
-| no SLVT in netlist, DEF and GDS | 0 cells | 0 in synth.v, final.def and final.gds | r12 Vt report | met |
-| RVT share of standard cells | >= 25% | 97.0% (53,255 RVT, 1,649 LVT; taps, filler and decap not counted) | r12 Vt report of the DEF and GDS | met |
+| setup at SS with 5% OCV, mode func | slack >= 0 at 900 MHz | +4.2 ps (u_read_balancer.last_b_q into u_lookup_pipeline.fifo_entry) | r14 sign-off | met |
+| setup, mode shift (100 MHz) | slack >= 0 | met in every corner | r14 sign-off | met |
+| hold at SS and FF, both modes | slack >= 0 | +2.9 ps at FF, +20.4 ps at SS | r14 sign-off | met |
+| no SLVT in netlist, DEF and GDS | 0 cells | 0 in synth.v, final.def and final.gds, and in the delivered netlist and GDS | r14 Vt report | met |
+| RVT share of standard cells | >= 25% | 97.0% (53,255 RVT, 1,649 LVT; taps, filler and decap not counted) | r14 Vt report of the DEF and GDS | met |
 | command to admit or stall response | <= 6 cycles | 5 (4 or 5 with the slot phase) | bench, run workload | met |
 | set state written in one cycle seen by the next slot | next cycle | back-to-back same-set cases pass | bench, run commands | met |
 | lookup rate | one every 2 cycles | 2.0 cycles a lookup | bench, run workload | met |
 | 64 KiB line destaged to both copies | <= 4,096 cycles | 4,096 | bench, run workload | met |
-| pass-through | exactly 2 fabric cycles | 2 cycles; two fab_clk registers on all 576 bits | bench; pass-through check on r12 | met |
-| static IR drop per rail | <= 2.5% | 1.17% VDD, 1.14% VSS at 91.3 mW | r12 sign-off | met |
-| DRC, routing and LVS | clean | clean (deck on 90 of 450 windows, no class beyond a stock block's) | r12 sign-off | met |
-| clock pin slew at TT | <= 60 ps | met (at most 60 ps) | r12 sign-off | met |
-| registers at ports near the mean clock arrival | within 5% of the period | core_clk 50.0 ps against 55.6 ps, fab_clk 26.3 ps against 62.5 ps at SS, no register over (r11: 76.9 ps) | r12 sign-off | met |
-| slew, capacitance, port buffers | Liberty limits, a buffer at each port | 0 pins over, every port buffered | r12 sign-off | met |
-| scan | 16 chains, 3 fabric of 384, 13 core within 10% | 16 chains, 7,856 flops flushed | chain flush on r12 | met |
-| size | about 50,000 cells as placed | 56,179 placed with taps at NUM_DRIVES 12 (39,365 at synthesis) | r11 | planned size corrected in the specification |
-| die area (goal) | <= 43,785 um2 | 43,784 um2 | r12 sign-off | met |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs, 99.6% lines, 98.9% branches, 29 of 30 and 19 of 20 | r12 sign-off | met |
+| pass-through | exactly 2 fabric cycles | 2 cycles; two fab_clk registers on all 576 bits | bench; pass-through check on r14 | met |
+| static IR drop per rail | <= 2.5% | 1.17% VDD, 1.14% VSS at 91.3 mW | r14 sign-off | met |
+| DRC, routing and LVS | clean | clean (deck on 90 of 450 windows, no class beyond a stock block's) | r14 sign-off | met |
+| clock pin slew at TT | <= 60 ps | 35.4 ps | r14 sign-off | met |
+| registers at ports near the mean clock arrival | within 5% of the period | core_clk 50.0 ps against 55.6 ps, fab_clk 26.3 ps against 62.5 ps at SS, no register over (r11: 76.9 ps) | r14 sign-off | met |
+| slew, capacitance, port buffers | Liberty limits, a buffer at each port | 0 pins over, every port buffered | r14 sign-off | met |
+| scan | 16 chains, 3 fabric of 384, 13 core within 10% | 16 chains, 7,856 flops flushed | chain flush on r14 | met |
+| size | about 50,000 cells as placed | 54,904 placed standard cells without taps and fill at NUM_DRIVES 12 (39,365 at synthesis) | r14 sign-off and Vt report | planned size corrected in the specification |
+| die area (goal) | <= 43,785 um2 | 43,784 um2 | r14 sign-off | met |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs, 99.8% lines, 99.0% branches, 29 of 30 and 19 of 20 | r14 sign-off | met |
 
-The last whole `signoff run` (r12) ended with **SIGNOFF PASS**, and the pending list is empty. The
-margins are thin (setup +4.2 ps, hold +2.9 ps). Not yet done: one `make signoff` from an empty build
-folder in a single run (r12's stages before the tree come from r11's run of the same inputs) and the
-release record.
+## Release 1.0
+
+Release 1.0 is commit 0610a70. One `make signoff CORES=12 SIGNOFF_FLAGS="-j 8 --release"` from a clean
+checkout with an empty build folder (run r14) built every stage, the views and the model check, and
+ended with **SIGNOFF PASS** under the release bars. The Vt report, floorplan check, four-state run,
+chain flush, pass-through check and model check passed in the same run. The pending list is empty, so
+the block is signed off at 900 MHz with no SLVT cell and the pass-through at two cycles. The record of
+the release, with every target, what was not run and what was not judged, is
+[runs/r14_release.rst](runs/r14_release.rst). The attempt before it (run r13, commit 191d7d0) also ended
+SIGNOFF PASS, but its floorplan check stopped on the routed database, which commit 0610a70 fixed.
+
+The margins are thin (setup +4.2 ps, hold +2.9 ps, core_clk port skew 50.0 of 55.6 ps). Known weaknesses,
+none of which fails a target:
+
+- The flow stages before the final one read the constraints before their parasitics, so their port
+  budgets count from a register chosen on clock arrivals without wires, a few ps off sign-off's choice.
+- Hold ECOs on the routed database are Vt swaps only. Adding and routing hold buffers there was not made
+  to work.
+- Two mutants of the standard draw survive (22 and 95), reachable only without a reset.
+- In shift mode, OpenSTA reads lite_clk without the latency ahead of the lite clock gate, so the
+  delivered shift constraints show a false hold miss there (melkweg_wc Integration Notes, section Scan).
+- Power and IR drop rest on estimated macro powers, and the memories' timing on typical-only views.
 
 ## Documents
 
@@ -83,9 +102,9 @@ view under `build/`.
 | command | what it does | time on 8 threads |
 |---|---|---|
 | `make ci` | the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the four-state run, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check | about 20 min |
-| `make gds` | synthesis, floorplan, placement, clock tree, global and detailed routing, the ECO stage on extracted parasitics, final database and GDS under `build/melkweg_wc/` | about 1 hour 15 minutes |
-| `make views` | the hand-off views from the final database into `build/melkweg_wc/views/`, and the check of the timing models against the block | about 15 min more |
-| `make signoff` | `make gds` and `make views`, then the whole `signoff run`, the Vt report, the floorplan check, the four-state run, the chain flush and the pass-through check | about 30 minutes more |
+| `make gds` | synthesis, floorplan, placement, clock tree, global and detailed routing, the ECO stage on extracted parasitics, final database and GDS under `build/melkweg_wc/` | about 1 hour |
+| `make views` | the hand-off views from the final database into `build/melkweg_wc/views/`, and the check of the timing models against the block | about 5 min more |
+| `make signoff` | `make gds` and `make views`, then the whole `signoff run` (`SIGNOFF_FLAGS`, by default `-j CORES`; a release adds `--release`), the Vt report, the floorplan check, the four-state run, the chain flush and the pass-through check | about 30 minutes more |
 | `make model` | both Murphi models and their seeded counterexample runs (not in CI) | about 5 min |
 
 `build/` is a work folder and is never committed. Every result is rebuilt from the committed files, and a
