@@ -36,7 +36,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # shift mode holds scan enable high for the whole test
-set_case_analysis 1 [get_ports scan_en]
+# The constant is set on the scan flops' SE pins and not on the port. With SE held at 1, OpenSTA turns
+# off the lite clock gate's rising arc, so lite_clk would start at the gate without its latency from
+# core_clk. The gate's SE pin stays on the port, whose input delay times it as a gating check.
+set scan_select [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+set_case_analysis 1 $scan_select
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]

@@ -10,7 +10,7 @@ way. Every fault below was shown with its failing case, and the melkweg_wc
 Specification carries its fix.
 
 A bench run is named by its test (run commands, for example, is
-``+test=commands``). All eleven bench runs pass at NUM_DRIVES 12. A model cover
+``+test=commands``). All twelve bench runs pass at NUM_DRIVES 12. A model cover
 passes in ``make model``, where each seeded run that turns the fix off stops on
 the failing case. A cover that does not pass yet says so.
 
@@ -364,8 +364,8 @@ Mutants
 
 The mutant check of ``signoff`` draws 30 mutants over all modules and 20 in
 control logic. At commit dd3f2dd seven of them survived the bench. Five are
-now caught by the checks below, and two change the design only in states
-that no test reaches after a reset.
+now caught by the checks below. The other two change only a value that the
+design never uses, so no test can catch them.
 
 .. list-table::
    :header-rows: 1
@@ -397,9 +397,8 @@ that no test reaches after a reset.
        DRIVE_DEPTH at 32
    * - 22
      - bit 4 of the lowest free slot set when the free map is empty
-     - none. A map is empty only at depth 32, where no slot is allocated, so
-       only a start without reset shows it
+     - none. The slot choice changes only when the drive has no free slot,
+       and then no slot is allocated
    * - 95
      - bit 59 of the registered READ command (opcode bit 0) stuck at 1
-     - none. The bit is 1 for every READ, so only the state before the first
-       clock edge differs
+     - none. Every READ that the register holds already carries the bit

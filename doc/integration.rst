@@ -280,17 +280,15 @@ ones, and the list is cut into equal chains in that order. The scan flop
 previous flop's QN, so the data is inverted at every flop along a chain. The
 chain list view gives every chain's flops from scan_in to scan_out.
 
-In shift mode scan_en holds the lite clock gate's SE at 1, and OpenSTA passes
-no clock edge through a gate held open that way. It warns that lite_clk's
-source pin has no path from core_clk and starts lite_clk at the gate, without
-the 125.3 ps (SS) from core_clk to the gate's output. Read so, the delivered shift
-constraints show the lite_clk to core_clk paths up to 53.2 ps short of hold at
-SS (u_lite_regs.w_data_q[15] to u_lite_regs.window_data[15]), a path that has
-+72.1 ps in func mode at SS (run r14, views on the delivered netlist and SPEF).
-Sign-off times through the gate and passes hold in shift mode (+2.9 ps at FF,
-+20.4 ps at SS, run r14). A parent that times shift mode in OpenSTA adds the
-gate's core_clk latency to lite_clk with ``set_clock_latency -source``, or
-takes these paths from the block's sign-off.
+In shift mode the constraints hold scan_en at 1 on the SE pin of every scan
+flop, not on the port. OpenSTA turns off the rising arc of a clock gate whose
+SE pin is a constant 1, so with the constant on the port lite_clk starts at
+the lite clock gate without the 125.3 ps (SS) of core_clk latency ahead of
+it, and the lite_clk to core_clk paths read up to 53.2 ps (SS) and 57.3 ps (FF)
+short of hold. That was the shift SDC of release 1.0. The gate's own SE pin is left on the port,
+and the port's shift input delay times it as a clock-gating check (+5.35 ns
+setup at SS). Read in OpenSTA on the delivered netlist and SPEF, the
+delivered shift SDC gives the block's signed figures (section Model check).
 
 DDR port
 ========
@@ -426,11 +424,25 @@ check also compares every pin of the abstract with the pin order, and
 the operating point of each model with the kit's library of its corner. The
 earliest and latest change of the outputs and the clock insertion delays in
 the tables above are printed by the check, whose report is model_check.txt in
-the reports folder of the build. It also prints, for the record and without
-judging it, the worst slack that OpenSTA finds on the delivered netlist, SPEF
-and SDC of each mode. In run r14 that reads +141.1 ps setup and +16.3 ps hold
-in func mode (TT) and -53.2 ps hold in shift mode (SS), for the reason given in
-section Scan.
+the reports folder of the build. It also loads the delivered netlist, SPEF
+and SDC of each mode in OpenSTA at SS and FF, and the netlist with physical
+cells and the shift SDC in OpenROAD at SS, as a parent would, and fails on a
+negative worst slack in any of them. In run r15 they read the signed figures
+of the block in shift mode and within 1.8 ps of them in func mode.
+
+======= ====== ================ =============== ====================
+mode    corner worst setup (ps) worst hold (ps) signed setup, hold
+======= ====== ================ =============== ====================
+func    SS     +4.15            +20.41          +4.2, +20.4
+func    FF     +179.99          +2.90           +178.2, +2.9
+shift   SS     +1,096.85        +20.41          +1,096.8, +20.4
+shift   FF     +1,103.25        +2.90           +1,103.2, +2.9
+======= ====== ================ =============== ====================
+
+The worst setup figure in shift mode is the recovery check of fab_rst_n. With
+the shift SDC of release 1.0 (test input shift_port_case.tcl, which puts the
+case analysis back on the port) the check fails on the shift-mode hold, with
+-53.20 ps at SS and -57.27 ps at FF.
 
 On the views of run r14's final database the models matched the block
 within 0.79 ps on every sampled port (inputs exactly, outputs up to 0.79 ps

@@ -853,9 +853,10 @@ model check            the Liberty views' port arcs against the block's own
 
 Skew at the port registers is judged by the clocks check of ``signoff``.
 
-The testbench has these known gaps. Two mutants of the standard draw survive:
-one changes the slot choice only when a drive has no free slot, when no slot
-is allocated, and one forces a bit that every READ already carries. The
+Two mutants of the standard draw survive, and neither changes a value that
+the design uses: one changes the slot choice only when a drive has no free
+slot, when no slot is allocated, and one forces a bit that every READ already
+carries. The testbench has one known gap. The
 egress first and last flags are checked at 0 after a core reset, as the
 melkweg_wc Interface document (section Drive commands and data) states; they are not checked
 while egr_data_valid is low at any other time. Figures

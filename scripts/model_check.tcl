@@ -131,12 +131,11 @@ close $handle
 
 # a session's log may hold only the banner, notes and these warnings. The kit's Liberty puts timing
 # groups on some output pins, its memory Liberty has no supply pins, and taps, fill and decap have no
-# Liberty. In shift mode the lite clock gate's SE is held at 1, through which OpenSTA passes no edge.
+# Liberty.
 set allowed {
   {(Warning 1212: |\[WARNING STA-1212\] )\S+ line \d+, timing group from output port\.}
   {\[WARNING STA-0201\] \S+ line \d+, instance \S+\.macro +port (VDD|VSS) not found\.}
   {\[WARNING ORD-2011\] LEF master (TAPCELL|FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_[RL] has no liberty cell\.}
-  {(Warning 1062: |\[WARNING STA-1062\] )generated clock lite_clk source pin \S+ missing paths from master clock core_clk\.}
 }
 proc session {name tool settings} {
   global views work allowed
@@ -176,8 +175,12 @@ foreach corner {ss ff} {
   session block_$corner sta [list SIDE block CORNER $corner]
   session model_$corner openroad [list SIDE model CORNER $corner]
 }
-session load_func sta [list SIDE load CORNER tt MODE func]
-session load_shift openroad [list SIDE layout CORNER ss MODE shift]
+foreach mode {func shift} {
+  foreach corner {ss ff} {
+    session load_${mode}_$corner sta [list SIDE load CORNER $corner MODE $mode]
+  }
+}
+session layout_shift_ss openroad [list SIDE layout CORNER ss MODE shift]
 
 # slack tables of both sides
 proc table {file} {
@@ -269,17 +272,22 @@ if {[file readable $work/abstract_pins.txt]} {
   problem "abstract pins were not compared"
 }
 
-# worst slack of the delivered constraints, for the record
-foreach mode {func shift} {
-  set file $work/load_$mode.txt
+# worst slack of the delivered views and constraints in each mode, as a parent loads them. The netlist
+# and abstract sessions must both pass: a parent that times the block with them gets these figures.
+foreach file [list {*}[lmap name {load_func_ss load_func_ff load_shift_ss load_shift_ff} {set name $work/$name.txt}] \
+    $work/layout_shift_ss.txt] {
   if {![file readable $file]} {
     problem "$file was not written"
     continue
   }
+  regexp {(load|layout)_(\w+)_(\w+)\.txt$} $file -> reading mode corner
   set handle [open $file]
   foreach line [split [string trim [read $handle]] \n] {
     if {[regexp {^(setup|hold) (-?[0-9.]+)$} $line -> check slack]} {
-      puts "delivered constraints, mode $mode: worst $check slack $slack ps"
+      puts "delivered views ($reading), mode $mode at $corner: worst $check slack $slack ps"
+      if {$slack < 0} {
+        problem "delivered views ($reading), mode $mode at $corner: worst $check slack $slack ps"
+      }
     } else {
       problem "$file: unparsed line: $line"
     }

@@ -165,7 +165,7 @@ switch $side {
     foreach model {ss tt ff} {
       read_liberty $views/${design}_$model.lib
     }
-    set out [open $work/load_$::env(MODE).txt w]
+    set out [open $work/load_$::env(MODE)_$corner.txt w]
     puts $out [format "setup %.2f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     puts $out [format "hold %.2f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     close $out
@@ -184,7 +184,7 @@ switch $side {
     link_design $design
     read_spef $views/${design}_$corner.spef
     read_sdc $views/${design}_$::env(MODE).sdc
-    set out [open $work/load_$::env(MODE).txt w]
+    set out [open $work/layout_$::env(MODE)_$corner.txt w]
     puts $out [format "setup %.2f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     puts $out [format "hold %.2f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     close $out

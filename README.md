@@ -63,9 +63,9 @@ none of which fails a target:
   budgets count from a register chosen on clock arrivals without wires, a few ps off sign-off's choice.
 - Hold ECOs on the routed database are Vt swaps only. Adding and routing hold buffers there was not made
   to work.
-- Two mutants of the standard draw survive (22 and 95), reachable only without a reset.
-- In shift mode, OpenSTA reads lite_clk without the latency ahead of the lite clock gate, so the
-  delivered shift constraints show a false hold miss there (melkweg_wc Integration Notes, section Scan).
+- Two mutants of the standard draw survive (22 and 95). Neither changes a value that the design uses: one changes
+  the slot choice only when a drive has no free slot, when no slot is allocated, and one forces a bit that every
+  READ already carries.
 - Power and IR drop rest on estimated macro powers, and the memories' timing on typical-only views.
 
 ## Documents
@@ -117,6 +117,8 @@ control output unknown after reset, Icarus), `scripts/vt_report.tcl` (no SLVT in
 RVT share of standard cells), `scripts/floorplan_check.tcl` (utilization, outline, macro regions and
 orientation, keep-outs, pin sides, layers, chains), `scripts/chain_flush.py` (a pattern through all 16
 chains), `scripts/passthrough_check.tcl` (exactly two fab_clk registers on every fabric bit), `scripts/model_check.tcl`
-(the Liberty views' port arcs at SS and FF against the block's own timing with parasitics), and
+(the Liberty views' port arcs at SS and FF against the block's own timing with parasitics, and no negative
+slack on the delivered netlist, SPEF and SDC of either mode at SS and FF), `scripts/drc_windows.py` (which
+windows of the die the sign-off DRC runs covered, counted from their window files), and
 `flow/ci_checks.tcl` (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies).
 Skew at port registers is judged by the clocks check of `signoff` itself, so the project has no script for it.
