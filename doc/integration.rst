@@ -48,7 +48,7 @@ kit ships no layout for them.
 
 The Vt report counts cells and area by Vt and by the kit's library family
 (AO, INVBUF, OA, SEQ, SIMPLE) in each of the three files, and fails on any
-SLVT cell or on an RVT share below 25%. In run r14 the netlist, the DEF and
+SLVT cell or on an RVT share below 25%. In run r15 the netlist, the DEF and
 the GDS each hold 53,255 RVT cells (97.0%, 7,155 um2) and 1,649 LVT cells
 (179 um2), and no SLVT cell.
 
@@ -74,7 +74,7 @@ fabric bus needs no synchronizer at this block.
 
 The insertion delay of each clock is the shortest and the longest clock tree
 path in the timing models, from the port to the registers' clock pins (run
-r14, final database).
+r15, final database).
 
 ========= ======= ================= =================
 clock     corner  shortest          longest
@@ -86,7 +86,7 @@ fab_clk   FF      158.3 ps          213.7 ps
 ========= ======= ================= =================
 
 The port budgets count from the mean arrival at the port registers, which
-sign-off measured in run r14 at 400.8 ps (SS), 285.3 ps (TT) and 219.9 ps (FF)
+sign-off measured in run r15 at 400.8 ps (SS), 285.3 ps (TT) and 219.9 ps (FF)
 for core_clk and at 323.9 ps (SS) for fab_clk. Every port register is clocked
 within 50.0 ps of that mean at SS (core_clk, limit 55.6 ps) and within 26.3 ps
 (fab_clk, limit 62.5 ps).
@@ -138,7 +138,7 @@ hold on the block's outputs with the models sees them change later than they
 do. Hold at the parent's registers behind these outputs must be signed on the
 block's netlist and SPEF, or against the earliest change in the table below.
 Times are counted from the clock edge at the port, with the port loaded by
-4 fF (run r14, final database).
+4 fF (run r15, final database).
 
 =========== ======== ======= ================ ================
 interface   clock    corner  earliest change  latest change
@@ -177,7 +177,7 @@ and interface, and it is written from the placed database, so it matches the
 LEF and the DEF. A position is the distance of the pin's centre from the
 south-west corner of the die, along its edge.
 
-The positions below are those of the pin order view of run r14, and runs r10
+The positions below are those of the pin order view of run r15, and runs r10
 to r13 had the same.
 Where a range is listed, fab_in or fab_out bits take every fifth track of it
 and the other pins take the tracks between.
@@ -229,7 +229,7 @@ VDD            1.17% (8.2 mV)       1.33% (9.3 mV)
 VSS            1.14% (8.0 mV)       1.36% (9.5 mV)
 ============== ==================== ==============================
 
-The figures come from sign-off's IR check in run r14, on the delivered final
+The figures come from sign-off's IR check in run r15, on the delivered final
 database, at 91.3 mW (TT, the functional workload). The block's drop rests on
 estimated macro powers (melkweg_wc Specification, section Power grid), so it is
 an estimate.
@@ -267,7 +267,7 @@ each from scan_in[i] to scan_out[i]. The reset synchronizer flops are on no
 chain.
 
 ======= ========= ========================== =====================================
-chains  clock     flops                      length (runs r10 to r14)
+chains  clock     flops                      length (runs r10 to r15)
 ======= ========= ========================== =====================================
 0 to 2  fab_clk   fabric stages              384 each
 3 to 15 core_clk  core and AXI4-Lite flops   515 or 516 (6,704 on 13 chains)
@@ -444,7 +444,7 @@ the shift SDC of release 1.0 (test input shift_port_case.tcl, which puts the
 case analysis back on the port) the check fails on the shift-mode hold, with
 -53.20 ps at SS and -57.27 ps at FF.
 
-On the views of run r14's final database the models matched the block
+On the views of run r15's final database the models matched the block
 within 0.79 ps on every sampled port (inputs exactly, outputs up to 0.79 ps
 pessimistic; 110 setup and 58 hold comparisons), and the check passed. On run
 r11's views it had matched within 0.93 ps, and it failed on three bad copies of

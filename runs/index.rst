@@ -174,3 +174,15 @@ every figure rests on the typical-only SRAM views derated by 10%, so they are es
      - 0 (deck)
      - 63,140 with taps
      - 7,334 (signed)
+   * - r15_release
+     - 7bb4f2c (release 1.0.1, commit 1d6a697)
+     - 12
+     - one `make signoff` from a clean checkout, SIGNOFF PASS with the release bars, every own script
+       passed; DRC seeds 1 to 19 on its database covered 300 of 450 windows
+     - -28.7 (global route), +4.2 (final report and signed)
+     - 0 (signed)
+     - +2.9 (final report and signed, FF)
+     - 0
+     - 0 (deck, 20 draws)
+     - 63,140 with taps
+     - 7,334 (signed)

@@ -153,4 +153,5 @@ Not run or not judged
 * The memories have typical-only views: their timing is derated by 10%, and power and IR drop
   rest on estimated macro powers.
 * Hold ECOs are Vt swaps only. An incremental route of added hold buffers was not made to work.
-* Two mutants survive (22 and 95), reachable only without a reset.
+* Two mutants survive (22 and 95). This record first said that they were reachable only without a
+  reset; both change only a value that the design never uses (corrected with release 1.0.1, run r15).

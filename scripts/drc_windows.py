@@ -1,9 +1,9 @@
 """Count the distinct DRC windows covered by one or more sign-off DRC runs.
 
 Each run leaves its windows as window*.gds in its drc folder. A window file holds every shape near its
-window whole, so long shapes (supply straps, wires) reach far beyond it. The window is the one that holds the
-centres of most of the file's small shapes (1 um or less each way: vias, cell shapes), on a grid of the
-die divided into ceil(size / 10 um) columns and rows.
+window whole, so long shapes (supply straps, wires) reach far beyond it. The die is divided into ceil(size / 10 um)
+columns and rows, and a window file belongs to the window that holds the centres of most of its small
+shapes (1 um or less each way: vias, cell shapes), at least twice as many as any other window holds.
 """
 import collections
 import glob
@@ -15,7 +15,7 @@ import klayout.db as db
 
 WINDOW_UM = 10.0
 SMALL_UM = 1.0
-MAJORITY = 0.5
+LEAD = 2
 PROCESSES = 4
 BOUNDARY = (235, 0)
 
@@ -25,19 +25,30 @@ def window_of(path, pitch_x, pitch_y):
     layout.read(path)
     top = layout.top_cell()
     small = int(round(SMALL_UM / layout.dbu))
-    votes = collections.Counter()
+    region = db.Region()
+    region.merged_semantics = False
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         if (info.layer, info.datatype) == BOUNDARY:
             continue
-        shapes = db.Region(top.begin_shapes_rec(index)).with_bbox_width(0, small + 1).with_bbox_height(0, small + 1)
-        for polygon in shapes.each():
-            center = polygon.bbox().center().to_dtype(layout.dbu)
-            votes[(int(center.x // pitch_x), int(center.y // pitch_y))] += 1
-    if not votes:
+        shapes = db.Region(top.begin_shapes_rec(index))
+        shapes.merged_semantics = False
+        region += shapes.with_bbox_width(0, small + 1).with_bbox_height(0, small + 1)
+    total = region.count()
+    if total == 0:
         return None, 0.0
-    (spot, count), = votes.most_common(1)
-    return spot, count / sum(votes.values())
+    votes = collections.Counter()
+    for polygon in region.each():
+        center = polygon.bbox().center().to_dtype(layout.dbu)
+        votes[(int(center.x // pitch_x), int(center.y // pitch_y))] += 1
+
+    # cells near the window are kept whole, so some small shapes lie in the next windows
+    ranked = votes.most_common(2)
+    spot, count = ranked[0]
+    runner_up = ranked[1][1] if len(ranked) > 1 else 0
+    if count < LEAD * runner_up:
+        return None, count / total
+    return spot, count / total
 
 
 def main():
@@ -63,8 +74,8 @@ def main():
         with multiprocessing.Pool(PROCESSES) as pool:
             results = pool.starmap(window_of, [(path, pitch_x, pitch_y) for path in files])
         for path, (spot, share) in zip(files, results):
-            if spot is None or share < MAJORITY:
-                print(f"FAIL {path}: no window holds most of its small shapes ({spot}, {share:.0%})")
+            if spot is None:
+                print(f"FAIL {path}: no window holds twice as many of its small shapes as any other ({share:.0%})")
                 failures += 1
                 continue
             lowest = min(lowest, share)
@@ -73,7 +84,7 @@ def main():
         covered |= found
         print(f"{folder}: {len(files)} files, {len(found)} windows, {len(new)} new, {len(covered)} covered so far")
     print(f"die {die.width():.3f} x {die.height():.3f} um, {columns} x {rows} windows of {pitch_x:.3f} x {pitch_y:.3f} um")
-    print(f"covered {len(covered)} of {columns * rows} windows; the least clear file had {lowest:.0%} of its small shapes in its window")
+    print(f"covered {len(covered)} of {columns * rows} windows; in the least clear file its window held {lowest:.0%} of the small shapes")
     missing = sorted(set((c, r) for c in range(columns) for r in range(rows)) - covered)
     print("not covered (column,row): " + " ".join(f"{c},{r}" for c, r in missing))
     sys.exit(1 if failures else 0)

@@ -9,7 +9,8 @@ macros, built from RVT and LVT cells only (no SLVT), for 900 MHz at SS (0.63 V, 
 
 ![layout of the routed block, drawn by scripts/layout_picture.py](runs/layout.png)
 
-The picture is the final database of release 1.0, run r14 (293.76 x 145.80 um core). The tag banks stand along the
+The picture is the final database of release 1.0, run r14, which release 1.0.1 (run r15) rebuilt byte for byte
+(293.76 x 145.80 um core). The tag banks stand along the
 north edge and the dirty and in-flight banks along the south edge of the west region, the drive queues in
 the north-east and the staging banks in the south-east. The ddr_ pins sit on the south edge between the
 in-flight and staging banks, where the standard-cell rows reach it. The two fabric stages fill 12 um
@@ -17,33 +18,48 @@ columns along the west and east core edges.
 
 ## Targets and results
 
-All figures come from run r14, the release run of release 1.0 ([runs/r14_release.rst](runs/r14_release.rst)):
-one `make signoff` from a clean checkout of commit 0610a70 (RTL 7bb4f2c, flow 146a7a2), sign-off with the
-release bars, key lines in [runs/signoff_r14.txt](runs/signoff_r14.txt). A row that names another source
+All figures come from run r15, the release run of release 1.0.1 ([runs/r15_release.rst](runs/r15_release.rst)):
+one `make signoff` from a clean checkout of commit 1d6a697 (RTL 7bb4f2c), sign-off with the release bars, key
+lines in [runs/signoff_r15.txt](runs/signoff_r15.txt). Run r14 (release 1.0) gave the same figures. A row that names another source
 says so. Figures that rest on the typical-only SRAM views
 (timing derated by 10%, power and drop) are estimates.
 
 | target | specification | measured | from | state |
 |---|---|---|---|---|
-| setup at SS with 5% OCV, mode func | slack >= 0 at 900 MHz | +4.2 ps (u_read_balancer.last_b_q into u_lookup_pipeline.fifo_entry) | r14 sign-off | met |
-| setup, mode shift (100 MHz) | slack >= 0 | met in every corner | r14 sign-off | met |
-| hold at SS and FF, both modes | slack >= 0 | +2.9 ps at FF, +20.4 ps at SS | r14 sign-off | met |
-| no SLVT in netlist, DEF and GDS | 0 cells | 0 in synth.v, final.def and final.gds, and in the delivered netlist and GDS | r14 Vt report | met |
-| RVT share of standard cells | >= 25% | 97.0% (53,255 RVT, 1,649 LVT; taps, filler and decap not counted) | r14 Vt report of the DEF and GDS | met |
+| setup at SS with 5% OCV, mode func | slack >= 0 at 900 MHz | +4.2 ps (u_read_balancer.last_b_q into u_lookup_pipeline.fifo_entry) | r15 sign-off | met |
+| setup, mode shift (100 MHz) | slack >= 0 | met in every corner; the delivered views read the signed shift figures in OpenSTA | r15 sign-off | met |
+| hold at SS and FF, both modes | slack >= 0 | +2.9 ps at FF, +20.4 ps at SS | r15 sign-off | met |
+| no SLVT in netlist, DEF and GDS | 0 cells | 0 in synth.v, final.def and final.gds, and in the delivered netlist and GDS | r15 Vt report | met |
+| RVT share of standard cells | >= 25% | 97.0% (53,255 RVT, 1,649 LVT; taps, filler and decap not counted) | r15 Vt report of the DEF and GDS | met |
 | command to admit or stall response | <= 6 cycles | 5 (4 or 5 with the slot phase) | bench, run workload | met |
 | set state written in one cycle seen by the next slot | next cycle | back-to-back same-set cases pass | bench, run commands | met |
 | lookup rate | one every 2 cycles | 2.0 cycles a lookup | bench, run workload | met |
 | 64 KiB line destaged to both copies | <= 4,096 cycles | 4,096 | bench, run workload | met |
-| pass-through | exactly 2 fabric cycles | 2 cycles; two fab_clk registers on all 576 bits | bench; pass-through check on r14 | met |
-| static IR drop per rail | <= 2.5% | 1.17% VDD, 1.14% VSS at 91.3 mW | r14 sign-off | met |
-| DRC, routing and LVS | clean | clean (deck on 90 of 450 windows, no class beyond a stock block's) | r14 sign-off | met |
-| clock pin slew at TT | <= 60 ps | 35.4 ps | r14 sign-off | met |
-| registers at ports near the mean clock arrival | within 5% of the period | core_clk 50.0 ps against 55.6 ps, fab_clk 26.3 ps against 62.5 ps at SS, no register over (r11: 76.9 ps) | r14 sign-off | met |
-| slew, capacitance, port buffers | Liberty limits, a buffer at each port | 0 pins over, every port buffered | r14 sign-off | met |
-| scan | 16 chains, 3 fabric of 384, 13 core within 10% | 16 chains, 7,856 flops flushed | chain flush on r14 | met |
-| size | about 50,000 cells as placed | 54,904 placed standard cells without taps and fill at NUM_DRIVES 12 (39,365 at synthesis) | r14 sign-off and Vt report | planned size corrected in the specification |
-| die area (goal) | <= 43,785 um2 | 43,784 um2 | r14 sign-off | met |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs, 99.8% lines, 99.0% branches, 29 of 30 and 19 of 20 | r14 sign-off | met |
+| pass-through | exactly 2 fabric cycles | 2 cycles; two fab_clk registers on all 576 bits | bench; pass-through check on r15 | met |
+| static IR drop per rail | <= 2.5% | 1.17% VDD, 1.14% VSS at 91.3 mW | r15 sign-off | met |
+| DRC, routing and LVS | clean | clean, no class beyond a stock block's, on every window drawn: 300 of 450 windows in 20 draws (the default and seeds 1 to 19) | r15 sign-off | met |
+| clock pin slew at TT | <= 60 ps | 35.4 ps | r15 sign-off | met |
+| registers at ports near the mean clock arrival | within 5% of the period | core_clk 50.0 ps against 55.6 ps, fab_clk 26.3 ps against 62.5 ps at SS, no register over (r11: 76.9 ps) | r15 sign-off | met |
+| slew, capacitance, port buffers | Liberty limits, a buffer at each port | 0 pins over, every port buffered | r15 sign-off | met |
+| scan | 16 chains, 3 fabric of 384, 13 core within 10% | 16 chains, 7,856 flops flushed | chain flush on r15 | met |
+| size | about 50,000 cells as placed | 54,904 placed standard cells without taps and fill at NUM_DRIVES 12 (39,365 at synthesis) | r15 sign-off and Vt report | planned size corrected in the specification |
+| die area (goal) | <= 43,785 um2 | 43,784 um2 | r15 sign-off | met |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs, 99.8% lines, 99.0% branches, 29 of 30 and 19 of 20 | r15 sign-off | met |
+
+## Release 1.0.1
+
+Release 1.0.1 is commit 1d6a697, with the RTL and layout of release 1.0. One `make signoff CORES=12
+SIGNOFF_FLAGS="-j 8 --release"` from a clean checkout with an empty build folder (run r15, 76 minutes) ended
+with **SIGNOFF PASS** under the release bars, and every project script passed. Its final DEF equals
+release 1.0's byte for byte. The release changes three things ([runs/r15_release.rst](runs/r15_release.rst)):
+
+- The shift constraints hold scan_en on the scan flops' SE pins instead of the port, so OpenSTA follows
+  lite_clk through the lite clock gate. The delivered netlist, SPEF and shift SDC now read +20.4 ps hold at
+  SS and +2.9 ps at FF in OpenSTA, the signed figures (release 1.0's file read -53.2 and -57.3 ps), and the
+  model check fails on a negative slack of the delivered views in either mode.
+- The sign-off DRC draws 90 of the die's 450 windows. The default draw and seeds 1 to 19 covered 300
+  windows, all clean. The 150 never drawn lie mostly over the macros and in the sparse middle of the die.
+- The text on the surviving mutants and the bench count now says what the specification says.
 
 ## Release 1.0
 
