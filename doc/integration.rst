@@ -345,9 +345,12 @@ and is destaged, so the host must write those sectors again.
 Firmware
 ========
 
-Configuration writes are made only while CTRL.enable is 0. CTRL holds both
-settings and start bits, so every write to it must carry the wanted enable and
-raid1e values.
+Configuration writes are made only while CTRL.enable is 0. The one exception
+is a CTRL write that changes only bit 5 (zero counters), which may be made
+while traffic runs. CTRL holds settings, start bits and the zero, so every
+write to it must carry the wanted enable and raid1e values. A zero while
+traffic runs is written as 0x21 in RAID-10 and 0x23 in RAID-1E. A write of
+0x20 would also close ingress and select RAID-10.
 
 Bring-up
 --------
@@ -402,6 +405,28 @@ being destaged to the drive, and the host gets READ_ERROR (reason 6) for each
 read in flight and issues it again. DRIVE_BLOCKED shows the drives in a walk,
 and DRIVE_RESETS and REPLAYS count the events. A DDR read error leaves the line
 dirty, and it is destaged again by a later request. READ_ERRORS counts them.
+
+Counters
+--------
+
+To count over an interval, write CTRL with zero counters set and enable and
+raid1e unchanged, and read the counters when the interval ends. The zero has
+acted when the write response arrives. A read served together with the write
+still returns the old value, and events in the two core cycles before the
+zero are in neither value. The counters that follow completions and destage
+updates (DESTAGES, DROPPED, DRIVE_RESETS and REPLAYS) can lag their events at
+the ports, so a count is exact only once STATUS shows entries busy 0 and
+walker busy 0 and every RESET has had its RESET_ACK. The rules are in the
+melkweg_wc Interface document, sections Counters and Zeroing the counters.
+
+Bit 5 exists from release 1.1, the design delivered from the functional ECO.
+Release 1.0 ignores the bit, so firmware that must run on both releases reads
+the counters at the start of the interval and subtracts.
+
+A zero write gets SLVERR and has no effect while the core is in reset. When
+the AXI4-Lite reset is asserted before the write response arrives, firmware
+cannot tell whether the zero acted, and it writes CTRL again after the reset.
+A second zero does no harm.
 
 Model check
 ===========

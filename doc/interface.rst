@@ -361,16 +361,17 @@ AXI4-Lite and registers
 =======================
 
 The slave takes the write address and data in either order. The register
-file on core_clk serves a request once its address (and for a write, its data)
-is held, and the response follows at a later lite_clk edge. Bytes are written
-as strobed. A write to a read-only register or bit is ignored with OKAY. An
-access to an address that is not mapped or not aligned
-to 4 bytes, or to MEMBER, DRIVE_COMMANDS or DRIVE_DEPTH with an index of
-NUM_DRIVES or more, gets SLVERR with read data 0. Unused bits read 0. Counters
-are 32 bits wide, wrap, and are cleared by a core reset. A counter counts its
-event one or two core cycles after it, and DRIVE_DEPTH follows an allocation
-one cycle later. COMMANDS always equals ADMITS + STALLS + ERRORS.
-DRIVE_RESETS counts a RESET when its walk starts.
+file on core_clk serves a request in the core cycle that follows the first
+lite_clk edge after which its address (and for a write, its data) is held and
+lite_bvalid (for a read, lite_rvalid) is low. The next lite_clk edge, two
+core_clk edges later, raises lite_bvalid or lite_rvalid. A read returns the
+register as it stood in the core cycle that serves it, so a read whose
+lite_rvalid rises at core_clk edge R returns the state after edge R - 2. Bytes
+are written as strobed. A write to a read-only register or bit is ignored with
+OKAY. An access to an address that is not mapped or not aligned to 4 bytes, or
+to MEMBER, DRIVE_COMMANDS or DRIVE_DEPTH with an index of NUM_DRIVES or more,
+gets SLVERR with read data 0. Unused bits read 0. DRIVE_DEPTH follows an
+allocation one cycle later.
 
 The AXI4-Lite timing refers to lite_clk, which the block derives from core_clk
 and lite_phase. lite_phase must be high in exactly every other core cycle.
@@ -401,19 +402,27 @@ DRIVE_COMMANDS[d]  0x200+4d  RO      commands sent to drive d, d below NUM_DRIVE
 DRIVE_DEPTH[d]     0x300+4d  RO      used slots of drive d, d below NUM_DRIVES
 ================== ========= ======= ========================================================
 
-===== =========== ======= ================================================================
-CTRL  field       access  meaning
-===== =========== ======= ================================================================
-0     enable      RW      opens command ingress once a pass has completed
-1     raid1e      RW      1 RAID-1E, 0 RAID-10
-2     recover     W1      starts a RECOVER pass, reads 0
-3     clear       W1      starts a CLEAR pass, reads 0
-4     window go   W1      starts the window access set up in WINDOW, reads 0
-===== =========== ======= ================================================================
+===== ============= ======= ================================================================
+CTRL  field         access  meaning
+===== ============= ======= ================================================================
+0     enable        RW      opens command ingress once a pass has completed
+1     raid1e        RW      1 RAID-1E, 0 RAID-10
+2     recover       W1      starts a RECOVER pass, reads 0
+3     clear         W1      starts a CLEAR pass, reads 0
+4     window go     W1      starts the window access set up in WINDOW, reads 0
+5     zero counters W1      sets every counter to 0 (section Zeroing the counters), reads 0
+===== ============= ======= ================================================================
 
-A start bit is ignored while the walker is busy. Only one start bit may be
-written at a time. If several are written, clear wins over recover and
-recover over window go.
+Bits 2 to 4 are start bits. A start bit is ignored while the walker is busy.
+Only one start bit may be written at a time. If several are written, clear
+wins over recover and recover over window go. Bit 5 is not a start bit and
+acts whether or not the walker is busy. Every CTRL write with byte 0 strobed
+also writes enable and raid1e, so a write that zeroes the counters while
+traffic runs must carry their current values (0x21 in RAID-10 with enable set,
+0x23 in RAID-1E).
+
+Bit 5 exists from release 1.1, the design delivered from the functional ECO.
+Release 1.0 ignores it.
 
 ======= =================== ==================================================================
 STATUS  field               meaning
@@ -437,6 +446,91 @@ clears the fill-pending bit and read-hold count of every way and asks for a
 replay of every line with an outstanding bit. Each pass takes 1,024 slots.
 Firmware may start a pass or a window write only while CTRL.enable is 0, which
 the block does not check.
+
+Counters
+--------
+
+The counters are COMMANDS to REPLAYS and every DRIVE_COMMANDS[d]. They are 32
+bits wide and wrap. A core reset clears them, and CTRL.zero counters sets them
+to 0 while traffic runs.
+
+A counter steps at a core_clk edge after its event. In the table, T is the
+core_clk edge of the port transfer that carries the event. Where the step is
+given as a window, it falls inside the window, and between the step and a
+read or a zero the order is free inside the window and only there.
+
+================== ============================================ ===========================================
+counter            transfer at edge T                           step
+================== ============================================ ===========================================
+COMMANDS to ERRORS command accepted (cmd_valid and cmd_ready)   from T + 5 to the first edge at which its
+                                                                immediate response is offered
+DESTAGES           completion that ends a destage with both     from T + 7 to the edge at which lite_rvalid
+                   copies OK                                    rises for a read of STATUS that returns
+                                                                entries busy 0
+READ_ERRORS        ddr_r beat with the first RRESP other than   T + 3
+                   OKAY of a destage
+DROPPED            completion that is dropped                   from T + 5 to the edge before the first
+                                                                offer of the second response of a read
+                                                                completion accepted after it
+DRIVE_RESETS       RESET completion                             W + 2, from T + 3 to the egress transfer
+                                                                of its RESET_ACK
+REPLAYS            none                                         two edges after the replay starts
+DRIVE_COMMANDS[d]  egress beat that carries a command for d     T + 1
+================== ============================================ ===========================================
+
+Pipeline slots are granted at every second core_clk edge, the grant edges. A
+command that meets no other slot is granted at the first grant edge after T,
+and its response enters the response queue three edges later. The counters of
+an immediate response step at the next edge, which is the first edge at which
+the response can be taken. When rsp_valid was low in the cycle before the
+response is first offered, the step is therefore exactly that edge, and it is
+a grant edge. Without contention it is T + 5 when T + 1 is a grant edge and
+T + 6 otherwise. A response that waits behind others steps before it is
+offered. Every immediate response steps COMMANDS and exactly one of ADMITS,
+STALLS and ERRORS at the same edge, so COMMANDS equals ADMITS + STALLS +
+ERRORS modulo 2^32 after every edge. Reads of the four at different times can
+disagree while commands are answered.
+
+A destage is counted by the update slot that ends it, which also frees its
+entry two edges before the step. Without contention the step falls at T + 7
+or T + 8. Updates wait for one another and for the completion unit, which can
+wait for the host to take responses, so the step has no latest edge in terms
+of T. A read of STATUS whose lite_rvalid rises at edge R and that returns
+entries busy 0 shows that every destage ended before R - 2 has stepped by R,
+so every later read includes it.
+
+The completion unit takes completions in the order of acceptance. It checks a
+completion against its slot three edges after acceptance at the earliest, and
+a dropped completion steps DROPPED two edges after its check. A later
+completion is checked after it, so DROPPED has stepped before the second
+response of any read completion accepted later is first offered. Behind
+earlier completions, a walk or responses held back by rsp_ready, the check
+has no latest edge in terms of T. A testbench that needs DROPPED exactly can
+follow the dropped completions with a read completion and read after its
+second response has been offered.
+
+The walk for a RESET starts at edge W, when the RESET has reached the head of
+the completion unit's input queue and every completion ahead of it has been
+checked, so W is T + 1 at the earliest. cpl_ready is low from the cycle after W
+until the RESET_ACK has entered the egress queue, and DRIVE_RESETS steps at
+W + 2. When cpl_ready is high in the cycle that ends at W, W is therefore the
+last edge before cpl_ready falls. A RESET that meets no other completion in
+the unit steps at T + 3. The walk reads all 32 slot records before the
+RESET_ACK enters the egress queue, so the RESET_ACK is transferred more than
+32 edges after W.
+
+A replay starts inside the block when an entry marked by a drive reset has no
+live slot, or when a RECOVER pass hands over a line with a copy outstanding.
+Neither start is seen at a port. A replay marked by a RESET completion
+accepted at edge T starts at T + 7 at the earliest and steps at T + 9 at the
+earliest. A replay occupies an entry from its start until after its step, so
+a read of STATUS that returns walker busy 0 and entries busy 0 shows that
+every replay started up to the state it returns has stepped, and that none is
+pending. REPLAYS is checked exactly only in a read that follows such a read of
+STATUS with no drive reset or RECOVER pass between.
+
+READ_ERRORS counts only the first error beat of a destage, because the later
+beats of an aborted destage are discarded.
 
 Requests that meet
 ==================
@@ -509,9 +603,66 @@ Configuration
 
 Register writes take effect in the order in which they are accepted. A read
 and a write served in the same core cycle return the value from before the
-write. Between an AXI4-Lite access and traffic on the same state (a counter,
-STATUS, the window and host slots) the order is free. A command accepted
-before CTRL.enable falls is still answered.
+write. Between an AXI4-Lite access and traffic on STATUS, the window or host
+slots the order is free. Between a read of a counter and a step the order is
+free only inside the window of the step (section Counters). A command
+accepted before CTRL.enable falls is still answered.
+
+Zeroing the counters
+--------------------
+
+A write of CTRL with bit 5 set zeroes every counter at one core_clk edge, Z.
+Z is the lite_clk edge that ends the lite cycle in which the write is served.
+It raises lite_bvalid for the write, and a start bit written with bit 5
+starts the walker at the same edge. The zero takes priority over a step at Z,
+so every step at Z or earlier is lost and every later step counts from 0.
+After edge Z + k, for any k of 0 or more, a counter holds the number of its
+steps at the edges Z + 1 to Z + k.
+
+A read served with the write raises lite_rvalid at Z and returns the value
+from before the zero, with the steps up to Z - 2. The steps at Z - 1 and Z
+appear in no read. No request is served in the core cycle that ends at Z, so
+the earliest later read raises lite_rvalid at Z + 2 and returns 0 from every
+counter whatever the traffic.
+
+With the windows of section Counters the zero divides the events as follows.
+An event that meets neither condition is counted or lost, and either outcome
+is correct.
+
+================== ========================================== ==========================================
+counter            counted                                    lost
+================== ========================================== ==========================================
+COMMANDS to ERRORS command accepted at Z - 4 or later         response first offered at Z or earlier
+DESTAGES           last completion accepted at Z - 6 or       a read of STATUS served after the
+                   later                                      completion, with lite_rvalid at Z or
+                                                              earlier, returned entries busy 0
+READ_ERRORS        error beat at Z - 2 or later               error beat at Z - 3 or earlier
+DROPPED            completion accepted at Z - 4 or later      a read completion accepted after it had
+                                                              its second response first offered at
+                                                              Z + 1 or earlier
+DRIVE_RESETS       walk started at Z - 1 or later, which      walk started at Z - 2 or earlier
+                   holds for a RESET accepted at Z - 2 or
+                   later
+REPLAYS            replay of a RECOVER pass started by the    a read of STATUS served after the
+                   same write or later, or marked by a RESET  replay's first WRITE on egress, with
+                   accepted at Z - 8 or later                 lite_rvalid at Z or earlier, returned
+                                                              entries busy 0
+DRIVE_COMMANDS[d]  egress transfer at Z or later              egress transfer at Z - 1 or earlier
+================== ========================================== ==========================================
+
+An immediate response first offered at Z + 1 or later after a cycle with
+rsp_valid low is counted. The four counters of immediate responses are zeroed
+at the same edge, so their relation in section Counters holds at Z too.
+
+Written together with a start bit, the start bit acts as if written alone. A
+RECOVER pass started by the same write therefore counts every one of its
+replays from 0. The configuration, STATUS, DRIVE_BLOCKED, DRIVE_DEPTH, the
+maps, the queues and every port are unaffected by the zero.
+
+A zero write served while the core is in reset gets SLVERR and has no effect.
+A zero write that is carried out across a lite reset (section Resets at the
+ports) acts at its Z without a response. A second zero does no harm, so
+firmware can repeat the write when it is unsure of the first.
 
 Resets at the ports
 ===================
@@ -535,10 +686,15 @@ core_rst_n   cmd_ready, cpl_ready, ddr_rready, ddr_arvalid, rsp_valid, egr_valid
              while the core is in reset, the response is SLVERR with read data 0 and
              the access has no effect. After release cmd_ready stays low until
              STATUS.ingress open is set.
-lite_rst_n   lite_awready, lite_wready, lite_arready, lite_bvalid and lite_rvalid fall,
-             and the transaction in progress gets no response. A write whose address and
-             data were both accepted before the assertion is carried out. Configuration,
-             counters and all core traffic are unaffected.
+lite_rst_n   lite_awready, lite_wready, lite_arready, lite_bvalid and lite_rvalid fall.
+             The handshake registers are cleared at the second lite_clk edge after the
+             assertion, so no response still owed is given. A write is carried out when
+             its address and data were both accepted, and every earlier write response
+             taken, before the assertion. It is served as without the reset, in the core
+             cycle after the lite_clk edge that met the last of these conditions, so it
+             takes effect by the first lite_clk edge after the assertion. Every
+             other write is dropped without effect. Configuration, counters and all core
+             traffic are unaffected.
 fab_rst_n    fab_out is 0 from the second fab_clk edge after assertion until the stages
              leave reset. After release each value on fab_out is 0 or the fab_in value
              two cycles before it, and from the eighth edge on it is always the latter.

@@ -341,6 +341,56 @@ at the start of the W cycle. The allocation is registered at the W edge and
 applied to the free map, depth, slot record and last position at the next
 edge, and room checked in between counts it as taken.
 
+Counters
+--------
+
+The counters sit in lite_regs. Every event reaches them as a pulse of one
+cycle and is registered once (events_q) before its counter, so no unit's logic
+reaches a counter's carry chain. A host command's pulses come from the W
+stage, in the cycle whose edge writes its response into the response queue,
+so its counters step at the next edge. The destage engine and the completion
+unit register their pulses in their own units, and their counters step two
+edges after the internal event. Each count is two 16-bit halves. A flag beside
+the low half (low_full) records that it is all ones, so the upper half takes
+its carry from a register. The step of every counter, as seen at the ports,
+is given in the melkweg_wc Interface document, section Counters.
+
+DRIVE_COMMANDS has one incrementer for all drives. At the edge of an egress
+transfer with a command, the count of the command's drive is read into
+command_count_q, together with the carries out of the low half for a step of
+one and of two. At the next edge the count is written back one higher, or two
+higher when the command before it was for the same drive and sent one edge
+earlier (command_twice_q), because the read then came before that command's
+write-back.
+
+CTRL.zero counters is registered into zero_counters at the end of the core
+cycle that serves the write, as the start pulses are, and the zero acts at the
+next edge. There zero_counters joins the synchronous reset of every event
+count, its low_full flag and every DRIVE_COMMANDS[d], so it takes priority over
+a step and a carry at that edge. Clearing low_full matters, because otherwise
+the first step after a zero taken at 0x0000ffff would also step the upper
+half. events_q is left alone, and an event registered at the zero edge steps
+from 0 at the next one.
+
+A command whose count was read at the zero edge is marked in
+command_zeroed_q, and at the next edge its drive's count is written as 1,
+whatever command_count_q, command_twice_q and the carry flags hold. A command
+for the same drive one edge earlier was written back at the zero edge and lost
+there, so 1 counts this command alone. Without the mark the command would
+write back the old count and undo the zero. A command read after the zero
+reads the zeroed count and steps from it as usual.
+
+The first DRIVE_COMMANDS stage is left as it was, because its setup slack at
+SS in run r14 is 31 ps into carry_one_q. The adders and their carry logic are
+unchanged too. The zero takes no gate per counter bit, because it joins a
+reset term that every count bit already has. The mark forces the written
+value to 1 after the adders, with a clear on bits 31:1 and an OR on bit 0, on
+paths that had 113 ps of slack into DRIVE_COMMANDS in run r14. The change adds
+two registers, the gates of the new reset and value terms and the buffers of
+the new reset nets. A generic Yosys synthesis of lite_regs at 12 drives counts
+5,248 cells against 5,194 without the change, so the change stays well under
+100 cells against 53,866 in run r14.
+
 In-flight state and replay
 ==========================
 
@@ -370,12 +420,16 @@ shows that the back end has broken the rule.
 Drive reset
 -----------
 
-A drive reports a reset on ``cpl_`` with status RESET. The drive is blocked at
-once, so no slot is allocated on it, and the completion unit walks its 32
-slots. A read slot gets a READ_ERROR response (reason drive reset). A destage
-slot is removed from its entry, and the entry is marked for replay. The walk
-starts two cycles after the block, so it also covers a read whose room was
-reserved in D and whose slot was allocated at the W edge after the block.
+A drive reports a reset on ``cpl_`` with status RESET. The completion unit
+starts the walk at edge W, once the RESET is at the head of its input queue
+and every completion ahead of it has been checked. For a RESET accepted at
+edge T, W is T + 1 at the earliest. At W the drive is blocked, so no slot is
+allocated on it, cpl_ready falls and the walk is counted in DRIVE_RESETS. The
+unit then walks the drive's 32 slots. A read slot gets a READ_ERROR response
+(reason drive reset). A destage slot is removed from its entry, and the entry
+is marked for replay. The first slot record is read two cycles after the
+block, so the walk also covers a read whose room was reserved in D and whose
+slot was allocated at the W edge after the block.
 
 When egress has taken every older command and data beat for the drive, the
 block sends RESET_ACK for it on egress and unblocks it. The back end discards
@@ -393,15 +447,16 @@ until the two are equal.
 DDR read errors
 ---------------
 
-An RRESP other than OKAY on any beat aborts the destage. Fetching stops, the
-remaining beats of issued bursts are taken and discarded, no further data beat
-of the line is sent, and ABORT goes out for both live slots. The entry keeps
-its slots and the line's outstanding bits until each live slot has completed
-with any status. An update slot then clears the outstanding bits, the line
-stays dirty, the entry is freed and READ_ERRORS is counted. Freeing the slots
-earlier would let a late completion of the aborted command be taken for a new
-command in the same slot. An aborted entry ends without a replay even when a
-drive reset has also marked it, and a later destage request writes the line.
+An RRESP other than OKAY on any beat aborts the destage, and READ_ERRORS
+counts it at the first such beat. Fetching stops, the remaining beats of
+issued bursts are taken and discarded, no further data beat of the line is
+sent, and ABORT goes out for both live slots. The entry keeps its slots and
+the line's outstanding bits until each live slot has completed with any
+status. An update slot then clears the outstanding bits, the line stays dirty
+and the entry is freed. Freeing the slots earlier would let a late completion
+of the aborted command be taken for a new command in the same slot. An aborted
+entry ends without a replay even when a drive reset has also marked it, and a
+later destage request writes the line.
 
 Read holds and host data
 ------------------------
@@ -438,7 +493,8 @@ reset       clears                                           keeps
 core_rst_n  pipeline, entries, queues, drive blocks,         map contents, AXI4-Lite
             configuration, counters, walker state            handshake registers
 lite_rst_n  AXI4-Lite handshake and response registers,      configuration, counters, all
-            the transaction in progress                      core state
+            every response still owed, a request not served  core state
+            by the first lite_clk edge after the assertion
 fab_rst_n   both fabric stages                               everything else
 =========== ================================================ ===============================
 
@@ -825,9 +881,14 @@ retry         retry storm of one WRITE during a full-line destage with a
 random 1      random traffic against the reference model, RAID-1E with an
               odd count, drive reset, drive errors, backpressure everywhere
 random 2      the same in RAID-10
+zero_counters CTRL.zero counters under traffic, with immediate responses,
+              egress commands (back to back on one drive), a DDR error beat
+              and completions at every offset around the zero edge, counts
+              at 0x0000ffff, with each start bit and during a pass, and
+              across core and lite resets
 ============= ===============================================================
 
-All twelve runs pass at NUM_DRIVES 12 (``signoff run --only bench`` on
+The other twelve runs pass at NUM_DRIVES 12 (``signoff run --only bench`` on
 commit 7bb4f2c). The abort_reset run failed on the RTL before that commit,
 which replayed the aborted entry and wrote the line clean. Three hand mutants
 of the RTL were each caught: STALL 1 turned into ADMIT, ARLEN 255, and fab_out
