@@ -359,6 +359,56 @@ Findings of models, testbench and flow
        +4.2 ps signed). The -457 ps of the first placement at 16 drives was
        not rerun
 
+Counter zero review
+===================
+
+CTRL.zero counters (release 1.1) was reviewed before its RTL patch was written, from the
+requirements, the Specification, the Interface document and a description of the change only. The
+reviewer worked the zero against every counted event two edges before it, at it and after it,
+back-to-back commands to one drive, counts at 0x0000ffff, reads in the serving cycle and after,
+the start bits, two zeros, and both resets. Two small models of the DRIVE_COMMANDS pipeline and of
+a two-half counter, over every pattern of steps from Z - 3 to Z + 4, found no wrong value. The
+faults were in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 42
+
+   * - finding
+     - failing case
+     - severity
+     - fix and covering test
+   * - Z1
+     - Several counter steps had only an earliest edge or an internal one, so a read after a
+       response that waits behind rsp_ready low, or a destage whose update waits, had no
+       predicted value and no stated freedom.
+     - medium
+     - The Interface gives each counter's step as a window between port events, and the outcome
+       of a zero as counted or lost conditions per counter, free only in between. Covered by the
+       zero cases of the patched bench (eco/zero_counters_tb.patch)
+   * - Z2
+     - A zero write accepted in full before lite_rst_n, behind an untaken write response, had no
+       defined zero edge, and the Interface and Specification disagreed on such writes.
+     - medium
+     - Both documents now give the RTL's behaviour: such a write is carried out only when every
+       earlier response was taken, and firmware writes CTRL again after an AXI4-Lite reset. Not
+       simulated
+   * - Z3
+     - The DRIVE_RESETS step (RESET completion + 3) contradicted the Specification's walk start
+       two cycles after the block.
+     - medium
+     - The Specification states the walk start once (W, at T + 1 at the earliest, with the block
+       and the cpl_ready fall), and DRIVE_RESETS steps at W + 2
+   * - Z4
+     - Wording: a step called port-visible that is not, a wrong section reference, three rules
+       stated twice, and a claim that nothing is added to the incrementer paths.
+     - low
+     - Reworded
+   * - Z5
+     - No bench run wrote bit 5.
+     - low
+     - The patched bench adds the zero cases (eco/zero_counters_tb.patch)
+
 Mutants
 =======
 

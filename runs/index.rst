@@ -186,3 +186,15 @@ every figure rests on the typical-only SRAM views derated by 10%, so they are es
      - 0 (deck, 20 draws)
      - 63,140 with taps
      - 7,334 (signed)
+   * - r16_eco_trial
+     - 7bb4f2c with an early form of the zero-counters change
+     - 12
+     - ECO on the release database: cones and locked placement done, held-wire detailed routing not
+       converged (7,358 to 307 violations)
+     - +4.2 (placed, release parasitics)
+     - 0
+     - -66.3 (new path, before repair)
+     - -
+     - 307 (router, unfinished)
+     - 63,198 with taps
+     - -

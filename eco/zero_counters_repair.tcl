@@ -1,0 +1,154 @@
+source flow/config.tcl
+set input_db $results/routed.odb
+source flow/load.tcl
+source eco/zero_counters_common.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+read_parasitics $results/routed.spef
+set ::clock_tree_built 1
+source flow/timing.tcl
+stage_report eco_routed
+
+# The swaps are made on the database, whose callbacks keep the timer's netlist, and the extracted
+# parasitics stay on their nets. A Vt twin has the same footprint and pins, so no wire changes.
+proc twin {inst from to} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDF|DFF|ICG|TAP|FILL|DECAP)} $master] || [string match clkbuf* [$inst getName]]} {
+    return ""
+  }
+  if {![regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_$to" name]} {
+    return ""
+  }
+  return [$db findMaster $name]
+}
+
+proc path_cells {ends} {
+  global block
+  set cells [dict create]
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if {![$pin is_driver] || [$pin is_top_level_port]} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      if {$inst ne "NULL"} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  return $cells
+}
+
+# setup: each round swaps every RVT cell on the worst path of each failing endpoint to LVT
+set swapped {}
+for {set round 0} {$round < 20} {incr round} {
+  set ends [find_timing_paths -path_delay max -slack_max 2.0 -group_path_count 1000 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set count 0
+  dict for {name inst} [path_cells $ends] {
+    set master [twin $inst R L]
+    if {$master ne ""} {
+      $inst swapMaster $master
+      lappend swapped $name
+      incr count
+    }
+  }
+  puts [format "repair: setup round %d, %d endpoints under 2 ps, %d cells to LVT, worst %.1f ps" $round \
+    [llength $ends] $count [expr {1e12 * [sta::worst_slack_scene ss max]}]]
+  if {$count == 0} {
+    break
+  }
+}
+
+# hold: an LVT cell on a failing hold path goes back to RVT where setup stays met
+set restored 0
+set ends [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1]
+dict for {name inst} [path_cells $ends] {
+  set master [twin $inst L R]
+  if {$master eq ""} {
+    continue
+  }
+  set old [$inst getMaster]
+  set setup [sta::worst_slack -max]
+  $inst swapMaster $master
+  if {[sta::worst_slack -max] < min($setup, 0.0)} {
+    $inst swapMaster $old
+  } else {
+    incr restored
+  }
+}
+puts [format "repair: %d cells to LVT for setup, %d back to RVT for hold; setup %.1f ps, hold %.1f ps" \
+  [llength [lsort -unique $swapped]] $restored [expr {1e12 * [sta::worst_slack -max]}] [expr {1e12 * [sta::worst_slack -min]}]]
+
+# Hold buffers before the data pin of each endpoint still failing, one at a time until it is met or
+# its setup slack would fall under the flow's hold margin. The new nets are short and have no
+# parasitics until they are routed and extracted, so the margin covers their wires.
+set added {}
+set routed {}
+set count 0
+foreach end [find_timing_paths -path_delay min -slack_max [expr {$hold_margin * 1e-12}] -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [[$end path] pin]
+  if {[$pin is_top_level_port]} {
+    continue
+  }
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  for {set step 0} {$step < 8} {incr step} {
+    set name [get_full_name $pin]
+    set hold [get_property [get_pins $name] slack_min]
+    set setup [get_property [get_pins $name] slack_max]
+    if {$hold >= $hold_margin * 1e-12 || $setup < 20e-12} {
+      break
+    }
+    incr count
+    set buffer [odb::dbInst_create $block [$db findMaster $hold_buffer] ${eco_prefix}hold_$count]
+    set net [odb::dbNet_create $block ${eco_prefix}hold_net_$count]
+    set old [$iterm getNet]
+    lappend routed [$old getName] [$net getName]
+    $iterm disconnect
+    [$buffer findITerm A] connect $old
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend added [$buffer getName]
+  }
+}
+global_connect
+puts [format "repair: %d hold buffers; setup %.1f ps, hold %.1f ps before their wires" [llength $added] \
+  [expr {1e12 * [sta::worst_slack -max]}] [expr {1e12 * [sta::worst_slack -min]}]]
+
+# the hold buffers are placed beside locked cells and routed with every other wire held
+if {[llength $added] > 0} {
+  foreach name $added {
+    set new($name) 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![info exists new([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  route_changed_nets [lsort -unique $routed] {} eco_repair_route
+}
+
+set changes [open $reports/eco_repair_changes.txt w]
+foreach name [lsort -unique $swapped] {
+  puts $changes "resized $name [[[$block findInst $name] getMaster] getName]"
+}
+foreach name $added {
+  puts $changes "added $name $hold_buffer"
+}
+close $changes
+
+write_db $results/repaired.odb

@@ -83,6 +83,9 @@ none of which fails a target:
   the slot choice only when a drive has no free slot, when no slot is allocated, and one forces a bit that every
   READ already carries.
 - Power and IR drop rest on estimated macro powers, and the memories' timing on typical-only views.
+- Release 1.1 (CTRL.zero counters as a functional ECO on this database) is not done. The change is specified
+  and reviewed, its RTL patch is in eco/, and the first ECO trial (run r16) brought the cones in and placed them,
+  but its held-wire routing had not converged and nothing after it ran.
 
 ## Documents
 
