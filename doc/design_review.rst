@@ -407,7 +407,13 @@ faults were in the text.
    * - Z5
      - No bench run wrote bit 5.
      - low
-     - The patched bench adds the zero cases (eco/zero_counters_tb.patch)
+     - The patched bench (eco/zero_counters_tb.patch) adds run zero_counters, which checks every
+       counter read against the port-visible windows. The bench allows twelve runs, so the
+       patched bench moves the abort_reset cases, unchanged, to the end of run ddr_error. On the
+       patched RTL all twelve runs pass and the mutants are caught 29 of 30 and 19 of 20; run
+       zero_counters fails on the release RTL and on ten wrong forms of the change (low_full not
+       cleared, the command read at the zero edge restoring its count, the zero one edge early
+       or late, among others)
 
 Mutants
 =======
