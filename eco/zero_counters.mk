@@ -19,18 +19,17 @@ $(ECO_BUILD)/rtl.done: $(ECO_BUILD)/rtl.hash
 
 eco-zero-counters-bench: $(ECO_BUILD)/design.json
 
-$(ECO_BUILD)/tb.hash: $(wildcard tb/*) eco/zero_counters_tb.patch FORCE
+$(ECO_BUILD)/tb.hash: design.json $(wildcard tb/*) eco/zero_counters_tb.patch FORCE
 	$(hash_inputs)
 
-$(ECO_BUILD)/tb.done: $(ECO_BUILD)/tb.hash
+# The bench patch changes design.json too, so sign-off reads a patched copy of it, with the rtl, bench
+# and reference model taken from the copies.
+$(ECO_BUILD)/design.json: $(ECO_BUILD)/tb.hash $(ECO_BUILD)/rtl.done
 	rm -rf $(ECO_BUILD)/tb
 	cp -r tb $(ECO_BUILD)/tb
+	cp design.json $@
 	patch -p1 -d $(ECO_BUILD) --no-backup-if-mismatch < eco/zero_counters_tb.patch
-	cp $< $@
-
-# the design description that sign-off reads, with the rtl, bench and reference model taken from the copies
-$(ECO_BUILD)/design.json: design.json $(ECO_BUILD)/rtl.done $(ECO_BUILD)/tb.done
-	sed -e 's|"rtl/|"$(ECO_BUILD)/rtl/|' -e 's|"tb/|"$(ECO_BUILD)/tb/|' $< > $@
+	sed -i -e 's|"rtl/|"$(ECO_BUILD)/rtl/|' -e 's|"tb/|"$(ECO_BUILD)/tb/|' $@
 
 # synthesis of the patched rtl, by the release's script
 eco-zero-counters-synth: $(ECO_BUILD)/synth.v

@@ -69,12 +69,45 @@ detailed router did not converge in the time of the trial:
 Later iterations took about 12 minutes each. Extraction, setup and hold repair with routed hold
 buffers, fill and the GDS were not reached, and no sign-off of the ECO configuration ran.
 
+Second trial, with the reviewed patch
+-------------------------------------
+
+The same steps ran with eco/zero_counters_rtl.patch. Cones were compared by biased random simulation
+of both synthesized netlists (16 rounds of 256 vectors), because the change made ABC rebuild
+unrelated logic (u_mapper) and keep another of two equal registers, so structural hashing saw
+changes that are not there. 683 endpoints changed: 384 drive_commands bits, 288 event_count bits, 9
+low_full flags and the two new flops.
+
+.. code-block:: text
+
+   cones: 360 gates reused, 1,499 cells added (1,455 gates, 2 flops, 42 BUFx4 on nets of over 24 loads)
+   cones: 1,410 dead cells removed, 392 new gates in the places of removed ones of the same cell
+   placement: 1,107 cells moved, 3,618 um in all, check_placement clean
+   nets whose pins moved: 2,303
+
+Setup stayed at +4.2 ps and hold at FF read -66.5 ps on w_data_q[5] (lite_clk) into
+u_lite_regs.zero_counters, a path that needs hold buffers as start_clear has them. The repair script
+that adds them has not run yet.
+
+The 2,303 nets were routed with the other wires held, except signal nets through 13 tiles of 10 um
+crowded with new cells (2,270 more nets). Violations fell to 298 after 18 passes of about 11 minutes,
+277 of them between newly routed nets in about 20 x 20 um at x 110 to 130 um, y 110 to 120 um, and
+the run was stopped after 2 h 46 min. With every other net held, the router stood at 8,081 after six
+passes and was stopped too.
+
+The cause is the placement. The legalizer packs the new gates round their centroids in the counter
+area instead of on the sites that the removed gates freed, so the new nets crowd one spot. Each
+event_count bit differs from the release only in the reset input of its last AND3, so moving that
+pin to the new reset net would change about 700 nets and add about 50 cells, against 1,500 cells
+and 4,600 nets for the synthesized cones. The equiv check would prove it.
+
 What it decided
 ---------------
 
-The cones step and the locked placement work on the routed block, and the held-wire routing
-converges, slowly: by 15:00 it stood at 307 violations after about 20 iterations. The scripts are in
-eco/ and the sign-off configuration signoff/melkweg_wc_zero_counters.toml with its [frozen] table.
-Its goals (cells_added and cells_moved at most 1,453, nets_rerouted at most 4,497) come from this
-trial's cone count before any routed ECO database existed. They are not yet wired into ``make
-signoff``. The ECO of the reviewed patch, its repair, its sign-off and release 1.1 are open.
+The cone copy works on the routed block, but its placement must put new gates on freed sites, or
+the patch must rewire the existing gates, before the held-wire routing can converge. Extraction,
+repair with routed hold buffers, fill, the GDS and every sign-off of the ECO are open. The goals of
+signoff/melkweg_wc_zero_counters.toml (cells_added and cells_moved at most 1,531, nets_rerouted at
+most 4,637) were recounted from the reviewed patch's cone step, with 32 hold buffers budgeted, before
+its routing; no sign-off has run against them or the first trial's figures. The ECO is not yet wired
+into ``make signoff``.
