@@ -164,37 +164,42 @@ $(BUILD)/final.gds: $(BUILD)/gds.hash
 	  klayout -zz -r flow/gds.py 2>&1 | tee $(LOGS)/gds.log
 	tclsh scripts/vt_report.tcl $(BUILD)/final.def $@ | tee $(BUILD)/reports/vt_final.txt
 
+# The counter-zero ECO on the release database (eco/zero_counters.mk). Release 1.1 delivers its
+# database, so the hand-off views are written from it; the release's own database stays as signed.
+include eco/zero_counters.mk
+
 # hand-off views of the final block: timing models and parasitics at each corner, constraints of both
 # modes, abstract, netlists, layout, pin order and Vt mix, then the check of the models against the block
-VIEWS = $(BUILD)/views
+VIEWS = $(ECO_BUILD)/views
 
-views: $(BUILD)/final.gds
+views: $(ECO_BUILD)/final.gds
 	@mkdir -p $(VIEWS)
 	for corner in ss tt ff; do \
-	  VIEW=liberty CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
+	  RESULTS=$(ECO_BUILD) VIEW=liberty CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_LOGS)/views_$$corner.log; \
 	done
 	for mode in func shift; do \
-	  VIEW=sdc MODE=$$mode $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$mode.log; \
+	  RESULTS=$(ECO_BUILD) VIEW=sdc MODE=$$mode $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_LOGS)/views_$$mode.log; \
 	done
-	VIEW=layout $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_layout.log
-	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
+	RESULTS=$(ECO_BUILD) VIEW=layout $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_LOGS)/views_layout.log
+	cp $(ECO_BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(BUILD)/reports/scan_chains.txt $(VIEWS)/$(DESIGN)_scan_chains.txt
-	DB=$(BUILD)/final.odb OUT=$(VIEWS)/$(DESIGN)_pins.txt $(OPENROAD) scripts/pin_order.tcl
-	tclsh scripts/vt_report.tcl $(VIEWS)/$(DESIGN).v $(BUILD)/final.def $(VIEWS)/$(DESIGN).gds \
+	DB=$(ECO_BUILD)/final.odb OUT=$(VIEWS)/$(DESIGN)_pins.txt $(OPENROAD) scripts/pin_order.tcl
+	tclsh scripts/vt_report.tcl $(VIEWS)/$(DESIGN).v $(ECO_BUILD)/final.def $(VIEWS)/$(DESIGN).gds \
 	  $(PLATFORM)/lef/asap7sc7p5t_*.lef $(PLATFORM)/lib/asap7sc7p5t_*_TT_*.lib | tee $(VIEWS)/$(DESIGN)_vt.txt
-	VIEWS=$(VIEWS) WORK=$(BUILD)/model_check tclsh scripts/model_check.tcl | tee $(BUILD)/reports/model_check.txt
+	VIEWS=$(VIEWS) WORK=$(ECO_BUILD)/model_check tclsh scripts/model_check.tcl | tee $(ECO_BUILD)/reports/model_check.txt
 
 # the whole block to GDS, then sign-off and the project's own checks; a release run adds
 # SIGNOFF_FLAGS="-j 12 --release" (the release bars). The sign-off command refuses --record with
 # --release, since a release compares its figures with the record: record in a run of its own.
 SIGNOFF_FLAGS ?= -j $(CORES)
 
-signoff: $(BUILD)/final.gds views
+signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds views
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	tclsh scripts/vt_report.tcl $(BUILD)/synth.v $(BUILD)/final.def $(BUILD)/final.gds
 	DB=$(BUILD)/final.odb FLOORPLAN_DB=$(BUILD)/floorplan.odb $(OPENROAD) scripts/floorplan_check.tcl
 	bash scripts/four_state.sh
 	$(MAKE) chain-flush passthrough-check
+	$(MAKE) signoff-zero-counters
 
 # checks of the flow's own results
 ci-flow: $(BUILD)/placed.odb

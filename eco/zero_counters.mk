@@ -41,16 +41,20 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.hash
 	@mkdir -p $(ECO_LOGS)
 	RESULTS=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" yosys -q -l $(ECO_LOGS)/synth.log -c flow/synth.tcl
 
+# the release's netlist as its database holds it, written by the final stage
+$(BUILD)/final.v: $(RELEASE_DB)
+	test -f $@
+
 # changed cones into the release database, and the gates left dead swept
-$(ECO_BUILD)/cones.hash: $(RELEASE_DB) $(BUILD)/synth.v $(ECO_BUILD)/synth.v eco/netlist_cones.py \
+$(ECO_BUILD)/cones.hash: $(RELEASE_DB) $(BUILD)/final.v $(ECO_BUILD)/synth.v eco/netlist_cones.py \
   eco/zero_counters_cones.tcl eco/zero_counters_common.tcl flow/config.tcl flow/load.tcl flow/timing.tcl \
   flow/reports.tcl $(SDC_FUNC) FORCE
 	$(hash_inputs)
 
 $(ECO_BUILD)/cones.odb: $(ECO_BUILD)/cones.hash
 	@mkdir -p $(ECO_LOGS)
-	python3 eco/netlist_cones.py --release $(BUILD)/synth.v --eco $(ECO_BUILD)/synth.v \
-	  --liberty "$(wildcard $(PLATFORM)/lib/asap7sc7p5t_*_RVT_SS_*.lib) $(wildcard $(PLATFORM)/lib/fakeram*.lib)" \
+	python3 eco/netlist_cones.py --release $(BUILD)/final.v --eco $(ECO_BUILD)/synth.v \
+	  --liberty "$(wildcard $(PLATFORM)/lib/asap7sc7p5t_*_[RL]VT_SS_*.lib) $(wildcard $(PLATFORM)/lib/fakeram*.lib)" \
 	  --out $(ECO_BUILD)/cones.txt 2>&1 | tee $(ECO_LOGS)/netlist_cones.log
 	RESULTS=$(ECO_BUILD) RELEASE_DB=$(RELEASE_DB) RELEASE_SPEF=$(BUILD)/final.spef \
 	  $(OPENROAD) eco/zero_counters_cones.tcl 2>&1 | tee $(ECO_LOGS)/cones.log
@@ -105,7 +109,14 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.hash
 	  klayout -zz -r flow/gds.py 2>&1 | tee $(ECO_LOGS)/gds.log
 	tclsh scripts/vt_report.tcl $(ECO_BUILD)/final.def $@ | tee $(ECO_BUILD)/reports/vt_final.txt
 
-# sign-off of the changed block against the release
+# sign-off of the changed block against the release, and the project's own checks on its database:
+# the four-state run with the patched register block, chain flush (the chains are the release's) and
+# the pass-through check
 signoff-zero-counters: $(ECO_BUILD)/final.gds $(ECO_BUILD)/design.json
 	signoff run signoff/$(DESIGN)_zero_counters.toml $(SIGNOFF_FLAGS)
 	tclsh scripts/vt_report.tcl $(ECO_BUILD)/synth.v $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
+	DB=$(ECO_BUILD)/final.odb FLOORPLAN_DB=$(BUILD)/floorplan.odb $(OPENROAD) scripts/floorplan_check.tcl
+	bash scripts/four_state.sh rtl/lite_regs.sv=$(ECO_BUILD)/rtl/lite_regs.sv
+	python3 scripts/chain_flush.py $(ECO_BUILD)/final.odb --chains $(BUILD)/reports/scan_chains.txt \
+	  --work $(ECO_BUILD)/chain_flush
+	DB=$(ECO_BUILD)/final.odb $(OPENROAD) scripts/passthrough_check.tcl

@@ -163,6 +163,15 @@ proc wire_length {wire} {
 # not fall in five passes), so the signal nets crossing such a window are routed again too.
 proc route_changed_nets {names window_cells report} {
   global block reports results
+  # The release's stored pin access points go first: with them in the database, the router's write of
+  # its new access points crashed (signal 11 in dbITerm::setAccessPoint) once nets were held as
+  # special, and the router finds every access point again anyway.
+  set access_points 0
+  foreach ap [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $ap
+    incr access_points
+  }
+  puts "$report: $access_points stored access points removed"
   set tile 10000
   set dense 8
   foreach name $names {

@@ -39,9 +39,16 @@ proc leaf_net {signal} {
 }
 
 proc mapped_net {signal} {
-  global mapped
+  global mapped block
   if {[string match net:* $signal]} {
     return $mapped([string range $signal 4 end])
+  }
+  if {[string match old:* $signal]} {
+    set net [$block findNet [odb_name [string range $signal 4 end]]]
+    if {$net eq "NULL"} {
+      error "cones: no database net for $signal"
+    }
+    return $net
   }
   return [leaf_net $signal]
 }
@@ -94,6 +101,29 @@ proc existing_output {family inputs output_pin} {
   return ""
 }
 
+
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_branch {net x y} {
+  set best $net
+  set best_distance ""
+  foreach branch [equivalent_nets $net] {
+    set driver [driver_of $branch]
+    if {$driver eq "" || [[$driver getInst] getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    lassign [cell_centre [$driver getInst]] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $branch
+      set best_distance $distance
+    }
+  }
+  return $best
+}
 
 proc remember {net} {
   global before created
@@ -223,7 +253,38 @@ foreach line $lines {
   lappend touched [$net getName]
   incr rewired
 }
-puts [format "cones: %d gates reused, %d cells added, %d register inputs rewired" $reused [llength $added] $rewired]
+
+# Pins of release gates that serve only a changed register, moved to the new signals: on the nearest
+# branch of a release net's buffer tree, or on the new net itself.
+set moved_pins 0
+foreach line $lines {
+  if {[lindex $line 0] ne "rewire"} {
+    continue
+  }
+  lassign $line - name pin signal
+  set inst [$block findInst [odb_name $name]]
+  if {$inst eq "NULL"} {
+    error "cones: no database instance $name"
+  }
+  set iterm [$inst findITerm $pin]
+  set net [mapped_net $signal]
+  if {[string match old:* $signal]} {
+    lassign [cell_centre $inst] x y
+    set net [nearest_branch [root_net $net] $x $y]
+  }
+  set old [$iterm getNet]
+  remember $old
+  remember $net
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    lappend touched [$old getName]
+    lappend dead_candidates [$old getName]
+  }
+  $iterm connect $net
+  lappend touched [$net getName]
+  incr moved_pins
+}
+puts [format "cones: %d gates reused, %d cells added, %d register inputs rewired, %d gate pins moved" $reused [llength $added] $rewired $moved_pins]
 
 # gates left without a load, and then the gates that fed only them
 proc live {net} {
@@ -354,10 +415,6 @@ puts [format "cones: %d new gates in the places of removed ones" $in_place]
 
 # first places of the other new cells: each at the mean of the placed cells on its nets, in a few
 # passes, so that cells fed only by new cells follow their drivers
-proc cell_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 set free {}
 foreach inst $added {
   set fixed($inst) [expr {[$inst getPlacementStatus] eq "PLACED"}]
@@ -396,23 +453,6 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 
 # inputs of the other new gates on the nearest branch of their signal's buffer tree
-proc nearest_branch {net x y} {
-  set best $net
-  set best_distance ""
-  foreach branch [equivalent_nets $net] {
-    set driver [driver_of $branch]
-    if {$driver eq "" || [[$driver getInst] getPlacementStatus] eq "NONE"} {
-      continue
-    }
-    lassign [cell_centre [$driver getInst]] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best $branch
-      set best_distance $distance
-    }
-  }
-  return $best
-}
 foreach inst $free {
   lassign [cell_centre $inst] x y
   foreach iterm [$inst getITerms] {

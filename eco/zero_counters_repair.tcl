@@ -14,6 +14,7 @@ stage_report eco_routed
 # The swaps are made on the database, whose callbacks keep the timer's netlist, and the extracted
 # parasitics stay on their nets. A Vt twin has the same footprint and pins, so no wire changes.
 proc twin {inst from to} {
+  global db
   set master [[$inst getMaster] getName]
   if {[regexp {^(SDF|DFF|ICG|TAP|FILL|DECAP)} $master] || [string match clkbuf* [$inst getName]]} {
     return ""
@@ -82,15 +83,17 @@ dict for {name inst} [path_cells $ends] {
   }
 }
 puts [format "repair: %d cells to LVT for setup, %d back to RVT for hold; setup %.1f ps, hold %.1f ps" \
-  [llength [lsort -unique $swapped]] $restored [expr {1e12 * [sta::worst_slack -max]}] [expr {1e12 * [sta::worst_slack -min]}]]
+  [llength [lsort -unique $swapped]] $restored [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Hold buffers before the data pin of each endpoint still failing, one at a time until it is met or
-# its setup slack would fall under the flow's hold margin. The new nets are short and have no
-# parasitics until they are routed and extracted, so the margin covers their wires.
+# Hold buffers before the data pin of each endpoint under the hold target, one at a time until it is
+# met or its setup slack would fall under 20 ps. Times here are in the libraries' unit, ps. The
+# target is sign-off's bar, 0 ps (ECO_HOLD_TARGET sets another, to try the step on a met block);
+# a new net's wire only adds delay, so routing cannot take back what a buffer gave.
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0.0}]
 set added {}
 set routed {}
 set count 0
-foreach end [find_timing_paths -path_delay min -slack_max [expr {$hold_margin * 1e-12}] -group_path_count 1000 -endpoint_path_count 1] {
+foreach end [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1] {
   set pin [[$end path] pin]
   if {[$pin is_top_level_port]} {
     continue
@@ -101,7 +104,7 @@ foreach end [find_timing_paths -path_delay min -slack_max [expr {$hold_margin * 
     set name [get_full_name $pin]
     set hold [get_property [get_pins $name] slack_min]
     set setup [get_property [get_pins $name] slack_max]
-    if {$hold >= $hold_margin * 1e-12 || $setup < 20e-12} {
+    if {$hold >= $hold_target || $setup < 20.0} {
       break
     }
     incr count
@@ -120,7 +123,7 @@ foreach end [find_timing_paths -path_delay min -slack_max [expr {$hold_margin * 
 }
 global_connect
 puts [format "repair: %d hold buffers; setup %.1f ps, hold %.1f ps before their wires" [llength $added] \
-  [expr {1e12 * [sta::worst_slack -max]}] [expr {1e12 * [sta::worst_slack -min]}]]
+  [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # the hold buffers are placed beside locked cells and routed with every other wire held
 if {[llength $added] > 0} {

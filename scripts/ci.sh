@@ -4,8 +4,9 @@ cd "$(dirname "$0")/.."
 
 cores=${CI_CORES:-$(nproc)}
 bench_cores=$(( cores >= 8 ? 4 : 1 ))
-flow_cores=$(( cores > bench_cores ? cores - bench_cores : 1 ))
+flow_cores=$(( cores > 2 * bench_cores ? cores - 2 * bench_cores : 1 ))
 config=signoff/melkweg_wc.toml
+eco_config=signoff/melkweg_wc_zero_counters.toml
 placed=build/melkweg_wc/placed.odb
 mkdir -p build/ci
 passed=0
@@ -34,7 +35,14 @@ echo "== signoff sources: log in build/ci/signoff-sources.log"
 signoff run $config -j $bench_cores --only lock,design,bench,coverage,mutants --out build/signoff-ci > build/ci/signoff-sources.log 2>&1 &
 sources=$!
 
+# the counter-zero ECO's configuration: design, bench and mutants on the patched RTL and bench
+step eco-sources make eco-zero-counters-bench
+echo "== signoff sources of the ECO: log in build/ci/signoff-eco-sources.log"
+signoff run $eco_config -j $bench_cores --only design,bench,mutants --out build/signoff-ci-eco > build/ci/signoff-eco-sources.log 2>&1 &
+eco_sources=$!
+
 step four-state bash scripts/four_state.sh
+step four-state-eco bash scripts/four_state.sh rtl/lite_regs.sv=build/melkweg_wc_zero_counters/rtl/lite_regs.sv
 
 # flow through global placement, then its constraints, taps, floorplan and scan
 echo "== flow: make ci-flow CORES=$flow_cores"
@@ -55,6 +63,11 @@ wait $sources
 status=$?
 cat build/ci/signoff-sources.log
 record signoff-sources $status
+
+wait $eco_sources
+status=$?
+cat build/ci/signoff-eco-sources.log
+record signoff-eco-sources $status
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
