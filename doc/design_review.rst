@@ -414,6 +414,18 @@ faults were in the text.
        zero_counters fails on the release RTL and on ten wrong forms of the change (low_full not
        cleared, the command read at the zero edge restoring its count, the zero one edge early
        or late, among others)
+   * - Z6
+     - The coverage build of the patched bench failed run zero_counters in its drive audit (drive
+       5 holding generation 13 of line 16 where the reference expected generation 1). The reference
+       model recorded a drive's expected data only when both copies of a destage completed OK, but a
+       copy that completes OK is on its drive even when the other copy fails and the line stays
+       dirty. The bench's processes share one random stream, so the coverage build, which runs them
+       in another order at an edge, met that case and the plain build did not.
+     - low (bench)
+     - The patched bench's reference records a copy's sectors at every OK completion. Run
+       zero_counters then audits 421 sectors in the plain build and 408 in the coverage build
+       (were 406 and 388) and every run passes in both builds. The release bench (tb/) keeps the
+       old rule, since the release's sources stay as signed, so its drive audit misses that case
 
 Mutants
 =======

@@ -12,8 +12,11 @@ melkweg_wc Specification.
 Views
 =====
 
-``make views`` writes every view from the final database into the views
-folder of the build. Each timing model is written in an OpenROAD session that
+``make views`` writes every view from the final database of the zero-counters
+ECO (build/melkweg_wc_zero_counters/views), which is the design delivered from
+release 1.1. The ECO keeps the release's outline, pins, pin order, placement
+and clock tree, so the abstract, the pin order and the scan chains are those of
+release 1.0, and the timing models and parasitics are the ECO's. Each timing model is written in an OpenROAD session that
 has only its own corner loaded, so that no view takes another corner's
 delays.
 

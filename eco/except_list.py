@@ -2,17 +2,16 @@
 
 Usage: python3 eco/except_list.py BUILD/reports/eco_cones_changes.txt BUILD/reports/eco_repair_changes.txt
 
-The cones stage lists the cells that it added and removed, the repair stage the cells that it swapped
-to another Vt and the hold buffers that it added. New cells all carry the ECO's prefix, so one pattern
-covers them; removed and resized cells are named one by one. The output replaces the except list in
-signoff/melkweg_wc_zero_counters.toml.
+The frozen placement counts a removed release cell, and the frozen clock tree a new flop; new cells
+that are no clock sinks and Vt swaps in the same footprint are neither. The cones stage lists the cells
+that it added and removed, the repair stage its Vt swaps and hold buffers. The output replaces the
+except list in signoff/melkweg_wc_zero_counters.toml.
 """
 import sys
 
 
 def main():
     removed = []
-    resized = []
     for path in sys.argv[1:]:
         for line in open(path):
             fields = line.split()
@@ -22,7 +21,7 @@ def main():
             if fields[0] == "removed":
                 removed.append(name)
             elif fields[0] == "resized":
-                resized.append(name)
+                continue
             elif fields[0] == "added":
                 if not (name.startswith("eco_zero_counters_") or name.startswith("u_lite_regs.zero_counters")
                         or name.startswith("u_lite_regs.command_zeroed_q")):
@@ -37,14 +36,11 @@ def main():
         return lines
 
     out = ["except = [",
-           "    # new flops and new cells (cone gates, their buffer trees, hold buffers)",
+           "    # new flops",
            '    "u_lite_regs.zero_counters*",',
            '    "u_lite_regs.command_zeroed_q*",',
-           '    "eco_zero_counters_*",',
            "    # %d cells removed with the counters' old next-state and reset gates" % len(removed)]
     out += block(sorted(removed))
-    out.append("    # %d cells swapped from RVT to LVT by the setup repair" % len(resized))
-    out += block(sorted(resized))
     out.append("]")
     print("\n".join(out))
 

@@ -540,8 +540,13 @@ proc split_loads {loads limit} {
   set half [expr {[llength $sorted] / 2}]
   return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_loads [lrange $sorted $half end] $limit]]
 }
+# The first level groups the gate loads by 24; higher levels group the tree's own buffers by 6, so
+# that no driver has to carry many buffers and their wires across the counters' area (16 on one
+# INVx1 broke the slew limit at sign-off, 431 ps against 320).
+set tree_fanout 6
 proc buffer_tree {net} {
-  global fanout_limit tree_buffer touched buffers
+  global fanout_limit tree_fanout tree_buffer touched buffers
+  set limit $fanout_limit
   while 1 {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -549,10 +554,10 @@ proc buffer_tree {net} {
         lappend loads $iterm
       }
     }
-    if {[llength $loads] <= $fanout_limit} {
+    if {[llength $loads] <= $limit} {
       return
     }
-    foreach group [split_loads $loads $fanout_limit] {
+    foreach group [split_loads $loads $limit] {
       set buffer [new_inst $tree_buffer]
       incr buffers
       set out [new_net]
@@ -571,6 +576,7 @@ proc buffer_tree {net} {
       [$buffer findITerm Y] connect $out
       lappend touched [$out getName]
     }
+    set limit $tree_fanout
   }
 }
 set buffers 0
@@ -581,6 +587,47 @@ foreach name [lsort -unique $touched] {
   }
 }
 puts [format "cones: %d buffers on new nets of more than %d loads" $buffers $fanout_limit]
+
+# A new gate that drives more than four loads takes the strongest drive of its cell up to x4, which
+# has the same function and pins; synthesis mapped it for a netlist without wires.
+set upsized 0
+foreach inst $added {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*?)x([0-9p]+)(f?_ASAP7_75t_[A-Z]+)$} $master -> family drive suffix] || [regexp {^(SDF|DFF)} $master]} {
+    continue
+  }
+  # a gate in a removed gate's place keeps its footprint
+  if {[info exists fixed($inst)] && $fixed($inst)} {
+    continue
+  }
+  set out ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set out [$iterm getNet]
+    }
+  }
+  if {$out eq ""} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$out getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads <= 4} {
+    continue
+  }
+  foreach stronger {4 3 2} {
+    set candidate [$db findMaster ${family}x$stronger$suffix]
+    if {$candidate ne "NULL" && $stronger > [string map {p .} $drive]} {
+      $inst swapMaster $candidate
+      incr upsized
+      break
+    }
+  }
+}
+puts [format "cones: %d new gates with more than four loads given a stronger drive" $upsized]
 
 # the supplies of the new cells
 global_connect

@@ -155,3 +155,6 @@ foreach name $added {
 close $changes
 
 write_db $results/repaired.odb
+if {[llength $added] > 0} {
+  clean_routing $results/repaired.odb [lsort -unique $routed] eco_repair_route
+}

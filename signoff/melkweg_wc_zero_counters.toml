@@ -84,12 +84,11 @@ workload = "test=workload"
 [frozen]
 start = "build/melkweg_wc/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO cells: the zero_counters and command_zeroed_q flops are new clock sinks and the eco_zero_counters_* cells are the new cone gates, their buffer trees and the hold buffers; the removed cells are the release's next-state and reset-buffer cells of the counters that no load uses after the ECO; the resized cells are release cells on the counters' carry paths that the setup repair swapped from RVT to LVT, with the same footprint and pins"
+reason = "the zero_counters and command_zeroed_q flops are new clock sinks, and the removed cells are the release's next-state gates and reset buffers of the counters that no load uses after the ECO"
 except = [
-    # new flops and new cells (cone gates, their buffer trees, hold buffers)
+    # new flops
     "u_lite_regs.zero_counters*",
     "u_lite_regs.command_zeroed_q*",
-    "eco_zero_counters_*",
     # 242 cells removed with the counters' old next-state and reset gates
     "_58527_", "_58530_", "_58534_", "_58537_", "_58541_", "_58544_", "_58548_", "_58551_",
     "_58555_", "_58558_", "_58562_", "_58564_", "_58565_", "_58568_", "_58571_", "_58574_",
@@ -122,28 +121,16 @@ except = [
     "place16952", "place16953", "place16955", "place16956", "place16957", "place16958", "place16960", "place16961",
     "place19001", "place19002", "place19003", "place19004", "place19007", "place19008", "place19009", "place19010",
     "place19011", "place19012",
-    # 102 cells swapped from RVT to LVT by the setup repair
-    "_58515_", "_58516_", "_58517_", "_58519_", "_58520_", "_58521_", "_58522_", "_58523_",
-    "_58524_", "_58525_", "_58529_", "_58532_", "_58577_", "_58578_", "_58579_", "_58580_",
-    "_58581_", "_58582_", "_58583_", "_58584_", "_58587_", "_58594_", "_58650_", "_58680_",
-    "_58684_", "_58719_", "_58747_", "_58749_", "_58751_", "_58788_", "_58790_", "_58821_",
-    "_58856_", "_58858_", "_58889_", "_58891_", "_58893_", "_58925_", "_58961_", "_58963_",
-    "_58965_", "_59028_", "_59032_", "_59064_", "_59096_", "_59098_", "_59100_", "_59133_",
-    "_59168_", "_59230_", "_59232_", "_59262_", "_59264_", "_59339_", "_59341_", "_59369_",
-    "_59373_", "_68348_", "_68356_", "_68364_", "_68373_", "_68381_", "_68401_", "_68409_",
-    "_68426_", "_68441_", "eco_zero_counters_100", "eco_zero_counters_109", "eco_zero_counters_121", "eco_zero_counters_144", "eco_zero_counters_146", "eco_zero_counters_159",
-    "eco_zero_counters_177", "eco_zero_counters_178", "eco_zero_counters_180", "eco_zero_counters_182", "eco_zero_counters_184", "eco_zero_counters_190", "eco_zero_counters_191", "eco_zero_counters_195",
-    "eco_zero_counters_197", "eco_zero_counters_207", "eco_zero_counters_223", "eco_zero_counters_225", "eco_zero_counters_232", "eco_zero_counters_253", "eco_zero_counters_255", "eco_zero_counters_257",
-    "eco_zero_counters_273", "eco_zero_counters_44", "eco_zero_counters_45", "eco_zero_counters_49", "eco_zero_counters_50", "eco_zero_counters_7", "eco_zero_counters_9", "eco_zero_counters_91",
-    "eco_zero_counters_93", "eco_zero_counters_94", "eco_zero_counters_95", "eco_zero_counters_96", "eco_zero_counters_97", "eco_zero_counters_98",
 ]
 
-# Targets of the ECO, from the cone stage's count before placement and routing. The cone stage adds
+# Targets of the ECO, from the cone stage's count before placement and routing. The cone stage added
 # 329 cells (275 cone gates, the zero_counters and command_zeroed_q flops and 52 buffers on new nets
 # of more than 24 loads), and the repair may add at most 32 hold buffers: 361. The legalizer moves
-# new cells only, so no more cells than that can move. The cone stage changes the pins of 543 nets
+# new cells only, so no more cells than that can move. The cone stage changed the pins of 543 nets
 # that the placement leaves to route, and the router also takes the 2,595 held nets that cross the
 # 8 crowded 10 um tiles of new cells; each hold buffer changes two nets: 543 + 2,595 + 64 = 3,202.
+# The buffer trees were regrouped afterwards (six buffers to a driver above the first level), which
+# adds 12 buffers; the goals stay as counted.
 [[goal]]
 figure = "cells_added"
 max = 361
