@@ -69,16 +69,18 @@ $(ECO_BUILD)/placed.odb: $(ECO_BUILD)/placed.hash
 	  $(OPENROAD) eco/zero_counters_place.tcl 2>&1 | tee $(ECO_LOGS)/place.log
 
 # routing of the changed nets only, with every other wire held
-$(ECO_BUILD)/routed.hash: $(ECO_BUILD)/placed.odb eco/zero_counters_route.tcl eco/zero_counters_check.tcl \
+$(ECO_BUILD)/routed.hash: $(ECO_BUILD)/placed.odb eco/zero_counters_route.tcl eco/zero_counters_route_plain.tcl \
   eco/zero_counters_common.tcl flow/config.tcl flow/load.tcl flow/timing.tcl FORCE
 	$(hash_inputs)
 
 $(ECO_BUILD)/routed.odb: $(ECO_BUILD)/routed.hash
 	RESULTS=$(ECO_BUILD) $(OPENROAD) eco/zero_counters_route.tcl 2>&1 | tee $(ECO_LOGS)/route.log
+	RESULTS=$(ECO_BUILD) DB=$(ECO_BUILD)/routed_held.odb OUT=$(ECO_BUILD)/routed.odb \
+	  $(OPENROAD) eco/zero_counters_route_plain.tcl 2>&1 | tee $(ECO_LOGS)/route_plain.log
 
 # setup and hold repair on extracted parasitics, then the parasitics again
 $(ECO_BUILD)/repaired.hash: $(ECO_BUILD)/routed.odb eco/zero_counters_extract.tcl \
-  eco/zero_counters_repair.tcl eco/zero_counters_check.tcl eco/zero_counters_common.tcl flow/config.tcl flow/load.tcl flow/timing.tcl \
+  eco/zero_counters_repair.tcl eco/zero_counters_route_plain.tcl eco/zero_counters_common.tcl flow/config.tcl flow/load.tcl flow/timing.tcl \
   flow/reports.tcl $(SDC_FUNC) FORCE
 	$(hash_inputs)
 

@@ -305,89 +305,3 @@ proc route_changed_nets {names window_cells report} {
     puts "  unrouted: $name"
   }
 }
-
-# The router takes a held wire for fixed metal and does not judge corner spacing and end-of-line rules
-# against it, so the wires that it lays beside one can break those rules (160 corner-spacing markers
-# at sign-off on the first routed ECO). The router's own check then finds them over the area of the
-# routed nets, and both nets of each marker that touches a routed net are routed again, the rest held.
-# Markers between two release wires are the release's and are counted only. The check runs on the
-# written database in a session of its own: in the routing session it still saw the held wires as
-# special and found a tenth of the markers.
-proc clean_routing {db names report {passes 4}} {
-  global block reports
-  foreach name $names {
-    set routed($name) 1
-  }
-  for {set pass 1} {$pass <= $passes} {incr pass} {
-    set xs {}
-    set ys {}
-    foreach name [array names routed] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        set box [[$iterm getInst] getBBox]
-        lappend xs [$box xMin] [$box xMax]
-        lappend ys [$box yMin] [$box yMax]
-      }
-    }
-    if {[llength $xs] == 0} {
-      return
-    }
-    set margin 5000
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set area [list [expr {[lindex $xs 0] - $margin}] [expr {[lindex $ys 0] - $margin}] \
-      [expr {[lindex $xs end] + $margin}] [expr {[lindex $ys end] + $margin}]]
-    set file $reports/${report}_check_$pass.rpt
-    exec env DB=$db STEP=check AREA=$area OUT=$file openroad -exit -no_init eco/zero_counters_check.tcl \
-      > $reports/${report}_check_$pass.log 2>@1
-    set bad {}
-    set markers 0
-    set release_markers 0
-    set handle [open $file]
-    foreach line [split [read $handle] "\n"] {
-      if {![regexp {srcs:(.*)$} $line -> sources]} {
-        continue
-      }
-      set nets {}
-      set touches 0
-      foreach source $sources {
-        if {[regexp {^net:(.+)$} $source -> name]} {
-          set net [$block findNet $name]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-            lappend nets [$net getName]
-            if {[info exists routed([$net getName])]} {
-              set touches 1
-            }
-          }
-        }
-      }
-      if {$touches} {
-        incr markers
-        lappend bad {*}$nets
-      } else {
-        incr release_markers
-      }
-    }
-    close $handle
-    set bad [lsort -unique $bad]
-    puts [format "%s: check %d finds %d markers on %d signal nets beside routed ones, and %d between release wires, in %.0f x %.0f um" \
-      $report $pass $markers [llength $bad] $release_markers \
-      [expr {([lindex $area 2] - [lindex $area 0]) / 1000.0}] [expr {([lindex $area 3] - [lindex $area 1]) / 1000.0}]]
-    if {$markers == 0} {
-      return
-    }
-    set list $reports/${report}_again_$pass.txt
-    set out [open $list w]
-    puts $out [join $bad "\n"]
-    close $out
-    exec env DB=$db STEP=route NETS=$list REPORT=${report}_again_$pass openroad -exit -no_init \
-      eco/zero_counters_check.tcl > $reports/${report}_again_$pass.log 2>@1
-    foreach name $bad {
-      set routed($name) 1
-    }
-  }
-  puts "$report: markers beside routed nets left after $passes passes of routing again"
-}

@@ -65,12 +65,51 @@ for {set round 0} {$round < 20} {incr round} {
   }
 }
 
+# slew: a driver whose ECO net reaches a load at more than 300 ps takes its LVT twin, which has
+# the same footprint and a stronger output (the limit is 320 ps, and six loads of one new tree
+# reached 320.2 ps at sign-off)
+set slew_drivers [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ${eco_prefix}* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [is_supply $iterm]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      if {[catch {get_property [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] slew_max} slew]} {
+        continue
+      }
+      set driver [driver_of $net]
+      if {$slew > 300.0 && $driver ne ""} {
+        dict set slew_drivers [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+  }
+}
+set slew_swaps 0
+dict for {name inst} $slew_drivers {
+  set master [twin $inst R L]
+  if {$master ne ""} {
+    $inst swapMaster $master
+    lappend swapped $name
+    set slew_fixed($name) 1
+    incr slew_swaps
+  }
+}
+puts [format "repair: %d drivers of loads over 300 ps of slew to LVT" $slew_swaps]
+
 # hold: an LVT cell on a failing hold path goes back to RVT where setup stays met
 set restored 0
 set ends [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1]
 dict for {name inst} [path_cells $ends] {
   set master [twin $inst L R]
-  if {$master eq ""} {
+  if {$master eq "" || [info exists slew_fixed($name)]} {
     continue
   }
   set old [$inst getMaster]
@@ -154,7 +193,10 @@ foreach name $added {
 }
 close $changes
 
-write_db $results/repaired.odb
 if {[llength $added] > 0} {
-  clean_routing $results/repaired.odb [lsort -unique $routed] eco_repair_route
+  write_db $results/repaired_held.odb
+  exec env DB=$results/repaired_held.odb OUT=$results/repaired.odb openroad -exit -no_init \
+    eco/zero_counters_route_plain.tcl > $reports/eco_repair_route_plain.log 2>@1
+} else {
+  write_db $results/repaired.odb
 }

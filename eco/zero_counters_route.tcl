@@ -22,9 +22,4 @@ close $changes
 
 route_changed_nets $changed $new_cells eco_route
 
-# rules against the held wires
-set in [open $reports/eco_route_window_nets.txt]
-set released [split [string trim [read $in]] "\n"]
-close $in
-write_db $results/routed.odb
-clean_routing $results/routed.odb [concat $changed $released] eco_route
+write_db $results/routed_held.odb

@@ -198,3 +198,15 @@ every figure rests on the typical-only SRAM views derated by 10%, so they are es
      - 307 (router, unfinished)
      - 63,198 with taps
      - -
+   * - r17_eco_rewire
+     - 7bb4f2c with eco/zero_counters_rtl.patch
+     - 12
+     - ECO on the release database through repair, fill, GDS and the ECO configuration's sign-off (scratch
+       checkout, not the release run)
+     - +5.2 (signed)
+     - 0 (signed)
+     - +3.2 (signed, FF)
+     - 0
+     - 0 (router and deck)
+     - 63,239 with taps (341 added, 242 removed)
+     - 7,345 (signed)

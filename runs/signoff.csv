@@ -16,3 +16,20 @@ melkweg_wc,setup_slack_ns,0.004155
 melkweg_wc,synth_cells,39365
 melkweg_wc,timed_endpoints,36670
 melkweg_wc,wire_length_um,589033
+melkweg_wc-zero_counters,bench_admit_latency,5
+melkweg_wc-zero_counters,bench_destage_cycles,4096
+melkweg_wc-zero_counters,bench_fabric_latency,2
+melkweg_wc-zero_counters,bench_lookup_cycles,2
+melkweg_wc-zero_counters,cell_area_um2,7345.33
+melkweg_wc-zero_counters,core_area_um2,42830.2
+melkweg_wc-zero_counters,die_area_um2,43784.3
+melkweg_wc-zero_counters,excepted_endpoints,24
+melkweg_wc-zero_counters,exceptions,6
+melkweg_wc-zero_counters,hold_slack_ns,0.003151
+melkweg_wc-zero_counters,max_delays_ns,1.111
+melkweg_wc-zero_counters,period_ns,1.111
+melkweg_wc-zero_counters,power_mw,91.3333
+melkweg_wc-zero_counters,setup_slack_ns,0.005161
+melkweg_wc-zero_counters,synth_cells,39397
+melkweg_wc-zero_counters,timed_endpoints,36675
+melkweg_wc-zero_counters,wire_length_um,595389

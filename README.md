@@ -83,9 +83,29 @@ none of which fails a target:
   the slot choice only when a drive has no free slot, when no slot is allocated, and one forces a bit that every
   READ already carries.
 - Power and IR drop rest on estimated macro powers, and the memories' timing on typical-only views.
-- Release 1.1 (CTRL.zero counters as a functional ECO on this database) is not done. The change is specified
-  and reviewed, its RTL patch is in eco/, and the first ECO trial (run r16) brought the cones in and placed them,
-  but its held-wire routing had not converged and nothing after it ran.
+- The release bench's reference model records a drive's expected data only when both copies of a destage
+  complete OK, so its drive audit misses a copy that completed OK beside a failed one (review finding Z6).
+  The patched bench of release 1.1 records every OK completion.
+
+## Release 1.1 (in progress)
+
+Release 1.1 adds CTRL.zero counters (bit 5) as a functional ECO on the routed database of release 1.0.1,
+so that the released design stays as signed and `make` still rebuilds it. The RTL and bench changes are
+patches in eco/, which make applies to copies under build/. eco/zero_counters.mk synthesizes the patched
+RTL, mends each changed register on the release database by the cheapest proven change (a release net,
+pins of its own gates moved to new signals, or a copied cone), places the new cells with every other cell
+locked, routes the changed nets with every other wire held and then once plainly, extracts, repairs,
+fills and writes the GDS. Its sign-off configuration, signoff/melkweg_wc_zero_counters.toml, holds the
+result to the release's ports, pins, pin order, outline, placement and clock tree, with the removed cells
+and the new flops under except. `make views` writes the hand-off views from the ECO database, and
+`make signoff` signs off both configurations. The record is [runs/r17_eco_rewire.rst](runs/r17_eco_rewire.rst).
+
+Release 1.1 is not released yet: the release run, one `make signoff` with the release bars from a clean
+checkout with an empty build folder, has not been made, and `make views` has not run on the ECO database.
+The ECO's stages and its sign-off ran in a scratch checkout on release 1.0.1's database (run r17): 341
+cells added, 242 removed, 2,870 nets rerouted, setup +5.2 ps at SS, hold +3.2 ps at FF, and every own
+script passed on its database. The two new flops (zero_counters and command_zeroed_q) are on no scan
+chain.
 
 ## Documents
 
@@ -114,16 +134,18 @@ rows, die 295.92 x 147.96 um) and the start is 51.4% (51.6% with commit c8f7049)
 ## Building and testing
 
 Tools: the `signoff` command (the project's sign-off, `signoff help`), Yosys with read_slang, OpenROAD and
-OpenSTA, Verilator, Icarus Verilog, KLayout, and rumur (Debian package) for the protocol models. The ASAP7
+OpenSTA, Verilator, Icarus Verilog, KLayout, z3 (the ECO's cone step proves its rewiring with it), and rumur
+(Debian package) for the protocol models. The ASAP7
 kit is read from `$FLOW_HOME/platforms/asap7`; `make setup` makes a run-time copy of it without any SLVT
 view under `build/`.
 
 | command | what it does | time on 8 threads |
 |---|---|---|
-| `make ci` | the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the four-state run, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check | about 20 min |
+| `make ci` | the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the same design, bench and mutants checks of the zero-counters ECO configuration on the patched RTL and bench, the four-state run on both RTLs, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check | about 20 min |
 | `make gds` | synthesis, floorplan, placement, clock tree, global and detailed routing, the ECO stage on extracted parasitics, final database and GDS under `build/melkweg_wc/` | about 1 hour |
-| `make views` | the hand-off views from the final database into `build/melkweg_wc/views/`, and the check of the timing models against the block | about 5 min more |
-| `make signoff` | `make gds` and `make views`, then the whole `signoff run` (`SIGNOFF_FLAGS`, by default `-j CORES`; a release adds `--release`), the Vt report, the floorplan check, the four-state run, the chain flush and the pass-through check | about 30 minutes more |
+| `make eco-zero-counters` | the zero-counters ECO on the release's final database (eco/zero_counters.mk): patched RTL and bench copies, synthesis, cones, placement, routing, extraction, repair, fill and GDS under `build/melkweg_wc_zero_counters/` | about 45 min more |
+| `make views` | the hand-off views from the ECO's final database into `build/melkweg_wc_zero_counters/views/`, and the check of the timing models against the block | about 5 min more |
+| `make signoff` | `make gds`, the ECO and `make views`, then the whole `signoff run` of both configurations (`SIGNOFF_FLAGS`, by default `-j CORES`; a release adds `--release`), and on each final database the Vt report, the floorplan check, the four-state run, the chain flush and the pass-through check | about 1 hour more |
 | `make model` | both Murphi models and their seeded counterexample runs (not in CI) | about 5 min |
 
 `build/` is a work folder and is never committed. Every result is rebuilt from the committed files, and a
