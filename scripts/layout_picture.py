@@ -1,4 +1,5 @@
-# run from the checkout: klayout -zz -r scripts/layout_picture.py (options: -rd odb=FILE -rd png=FILE)
+# run from the checkout: klayout -zz -r scripts/layout_picture.py (options: -rd odb=FILE -rd png=FILE
+# -rd changes=FILE ...: change reports whose 'added NAME' and 'resized NAME' lines name cells drawn in colour)
 import fnmatch
 import os
 import re
@@ -12,6 +13,7 @@ odb = globals().get("odb") or next(
 png = globals().get("png") or "runs/layout.png"
 width = int(globals().get("width") or 900)
 height = int(globals().get("height") or 450)
+change_files = (globals().get("changes") or "").split()
 
 # klayout cannot read an .odb, so openroad prints the boxes and this script draws them
 dump = f"""
@@ -28,7 +30,7 @@ foreach inst [$block getInsts] {{
   if {{[$master isBlock]}} {{
     puts "picture: macro [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$master getName] [$inst getName]"
   }} elseif {{[string match CORE* $type] && $type ni {{CORE_SPACER CORE_WELLTAP}}}} {{
-    puts "picture: cell [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    puts "picture: cell [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]"
   }}
 }}
 foreach bterm [$block getBTerms] {{
@@ -53,6 +55,24 @@ for record in records[1:]:
     box = pya.DBox(*(float(value) / dbu for value in record[1:5]))
     boxes.setdefault(record[0], []).append((box, record[5:]))
 die = boxes["die"][0][0]
+
+# cells that the change reports name, by kind; a named cell that the database lacks stops the picture
+changed = {}
+for path in change_files:
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) >= 2 and fields[0] in ("added", "resized"):
+                # a new cell that a later report resizes stays an added one
+                name = re.sub(r"^\{(.*)\}$", r"\1", fields[1])
+                if changed.get(name) != "added":
+                    changed[name] = fields[0]
+if change_files and not changed:
+    raise RuntimeError(f"no added or resized cell in {' '.join(change_files)}")
+cell_names = {name for _, (name,) in boxes["cell"]}
+unknown = sorted(name for name in changed if name not in cell_names)
+if unknown:
+    raise RuntimeError(f"{len(unknown)} changed cells are not in {odb}: {' '.join(unknown[:5])}")
 core = boxes["core"][0][0]
 
 # macro groups and the column width as the floorplan scripts set them
@@ -154,6 +174,8 @@ core_layer = layer("core", 0xf4f5f7)
 columns = layer("fabric columns", 0xfbeec4)
 cells = layer("cells", 0xb3b8c0)
 fabric_cells = layer("fabric flops", 0xd9a520)
+resized_cells = layer("resized cells", 0x1a9bd7)
+added_cells = layer("added cells", 0xe0201b)
 macro_layers = {group: layer(group, tint(color, 0.78), color, line=2) for group, color in group_colors.items()}
 outline = layer("die", 0x404040, line=1, dither=1)
 pin_layers = [layer(text, color) for text, pattern, color in families]
@@ -171,7 +193,16 @@ east_column = pya.DBox(core.right - edge_column, core.bottom, core.right, core.t
 for column in (west_column, east_column):
     top.shapes(columns).insert(column)
 
-for box, _ in boxes["cell"]:
+# a changed cell is drawn at least two pixels wide so that a single gate shows
+for box, (name,) in boxes["cell"]:
+    kind = changed.get(name)
+    if kind:
+        center = box.center()
+        half_x = max(box.width() / 2, pixel)
+        half_y = max(box.height() / 2, pixel)
+        mark = pya.DBox(center.x - half_x, center.y - half_y, center.x + half_x, center.y + half_y)
+        top.shapes(added_cells if kind == "added" else resized_cells).insert(mark)
+        continue
     inside = west_column.contains(box.center()) or east_column.contains(box.center())
     top.shapes(fabric_cells if inside else cells).insert(box)
 
@@ -253,14 +284,18 @@ for side in ("west", "east", "south", "north"):
             anchor, align = pya.DPoint(position, die.top + offset + label_size * pixel / 2), "center"
         label(pin_text_layers[family], families[family][0], label_size, anchor, align)
 
-# database name and size in the south-west corner
+# database name and size in the south-west corner, or the north-west one where the key is long
 note = f"melkweg_wc {os.path.basename(odb)}, die {die.width():.1f} x {die.height():.1f} um"
-label(labels, note, 10, pya.DPoint(die.left, frame.bottom + 12 * pixel), "left")
+note_y = frame.top - 12 * pixel if changed else frame.bottom + 12 * pixel
+label(labels, note, 10, pya.DPoint(frame.left + 8 * pixel if changed else die.left, note_y), "left")
 
 # key to the cell colors in the south-east corner
 key_y = frame.bottom + 12 * pixel
-key_x = die.right - 215 * pixel
-for layer_index, name in ((cells, "standard cells"), (fabric_cells, "fabric flops")):
+keys = [(cells, "standard cells"), (fabric_cells, "fabric flops")]
+if changed:
+    keys += [(added_cells, "added"), (resized_cells, "resized")]
+key_x = die.right - (sum(32 * pixel + label_width(name, 10) for _, name in keys) if changed else 215 * pixel)
+for layer_index, name in keys:
     top.shapes(layer_index).insert(pya.DBox(key_x, key_y - 5 * pixel, key_x + 14 * pixel, key_y + 5 * pixel))
     label(labels, name, 10, pya.DPoint(key_x + 20 * pixel, key_y), "left")
     key_x += 20 * pixel + label_width(name, 10) + 12 * pixel
