@@ -51,9 +51,9 @@ kit ships no layout for them.
 
 The Vt report counts cells and area by Vt and by the kit's library family
 (AO, INVBUF, OA, SEQ, SIMPLE) in each of the three files, and fails on any
-SLVT cell or on an RVT share below 25%. In run r15 the netlist, the DEF and
-the GDS each hold 53,255 RVT cells (97.0%, 7,155 um2) and 1,649 LVT cells
-(179 um2), and no SLVT cell.
+SLVT cell or on an RVT share below 25%. In run r18 (release 1.1) the delivered
+netlist, the DEF and the GDS each hold 53,288 RVT cells (96.9%, 7,159 um2) and
+1,715 LVT cells (186 um2), and no SLVT cell.
 
 Clocks
 ======
@@ -77,22 +77,22 @@ fabric bus needs no synchronizer at this block.
 
 The insertion delay of each clock is the shortest and the longest clock tree
 path in the timing models, from the port to the registers' clock pins (run
-r15, final database).
+r18, the ECO's final database).
 
 ========= ======= ================= =================
 clock     corner  shortest          longest
 ========= ======= ================= =================
-core_clk  SS      180.2 ps          443.1 ps
-core_clk  FF      100.5 ps          270.1 ps
-fab_clk   SS      265.2 ps          326.4 ps
-fab_clk   FF      158.3 ps          213.7 ps
+core_clk  SS      180.1 ps          442.7 ps
+core_clk  FF      100.1 ps          269.8 ps
+fab_clk   SS      266.5 ps          326.8 ps
+fab_clk   FF      157.6 ps          214.0 ps
 ========= ======= ================= =================
 
 The port budgets count from the mean arrival at the port registers, which
-sign-off measured in run r15 at 400.8 ps (SS), 285.3 ps (TT) and 219.9 ps (FF)
-for core_clk and at 323.9 ps (SS) for fab_clk. Every port register is clocked
-within 50.0 ps of that mean at SS (core_clk, limit 55.6 ps) and within 26.3 ps
-(fab_clk, limit 62.5 ps).
+sign-off measured in run r18 on the ECO's database at 398.7 ps (SS), 284.0 ps
+(TT) and 219.1 ps (FF) for core_clk and at 325.2 ps (SS) for fab_clk. Every
+port register is clocked within 50.2 ps of that mean at SS (core_clk, limit
+55.6 ps) and within 25.9 ps (fab_clk, limit 62.5 ps).
 
 Port budgets
 ============
@@ -141,29 +141,29 @@ hold on the block's outputs with the models sees them change later than they
 do. Hold at the parent's registers behind these outputs must be signed on the
 block's netlist and SPEF, or against the earliest change in the table below.
 Times are counted from the clock edge at the port, with the port loaded by
-4 fF (run r15, final database).
+4 fF (run r18, the ECO's final database).
 
 =========== ======== ======= ================ ================
 interface   clock    corner  earliest change  latest change
 =========== ======== ======= ================ ================
-command     core_clk SS      655.5 ps         860.9 ps
-response    core_clk SS      536.3 ps         906.0 ps
-egress      core_clk SS      528.1 ps         848.5 ps
-completion  core_clk SS      613.4 ps         822.9 ps
-ddr         core_clk SS      518.6 ps         769.2 ps
-lite        core_clk SS      343.6 ps         569.6 ps
-scan        core_clk SS      509.9 ps         790.7 ps
-scan        fab_clk  SS      638.7 ps         730.4 ps
-fabric_out  fab_clk  SS      405.4 ps         553.2 ps
-command     core_clk FF      351.4 ps         453.9 ps
-response    core_clk FF      295.4 ps         484.2 ps
-egress      core_clk FF      288.5 ps         475.3 ps
-completion  core_clk FF      339.1 ps         430.3 ps
-ddr         core_clk FF      281.5 ps         408.4 ps
-lite        core_clk FF      182.6 ps         286.1 ps
-scan        core_clk FF      270.5 ps         434.4 ps
-scan        fab_clk  FF      353.2 ps         396.2 ps
-fabric_out  fab_clk  FF      232.0 ps         304.8 ps
+command     core_clk SS      655.1 ps         859.5 ps
+response    core_clk SS      535.9 ps         905.6 ps
+egress      core_clk SS      528.7 ps         847.2 ps
+completion  core_clk SS      613.3 ps         822.7 ps
+ddr         core_clk SS      518.4 ps         768.0 ps
+lite        core_clk SS      344.1 ps         571.0 ps
+scan        core_clk SS      509.4 ps         790.3 ps
+scan        fab_clk  SS      639.1 ps         730.7 ps
+fabric_out  fab_clk  SS      405.7 ps         553.6 ps
+command     core_clk FF      351.1 ps         453.2 ps
+response    core_clk FF      295.1 ps         483.9 ps
+egress      core_clk FF      288.5 ps         474.5 ps
+completion  core_clk FF      339.1 ps         430.2 ps
+ddr         core_clk FF      281.3 ps         407.8 ps
+lite        core_clk FF      182.4 ps         286.5 ps
+scan        core_clk FF      270.1 ps         434.1 ps
+scan        fab_clk  FF      353.5 ps         396.5 ps
+fabric_out  fab_clk  FF      232.3 ps         305.1 ps
 =========== ======== ======= ================ ================
 
 The command and completion interfaces have one output each (cmd_ready,
@@ -181,7 +181,8 @@ LEF and the DEF. A position is the distance of the pin's centre from the
 south-west corner of the die, along its edge.
 
 The positions below are those of the pin order view of run r15, and runs r10
-to r13 had the same.
+to r13 had the same. The ECO of release 1.1 keeps them: its sign-off in run r18
+found 0 changes of pins and pin order against release 1.0.1's database.
 Where a range is listed, fab_in or fab_out bits take every fifth track of it
 and the other pins take the tracks between.
 
@@ -232,8 +233,8 @@ VDD            1.17% (8.2 mV)       1.33% (9.3 mV)
 VSS            1.14% (8.0 mV)       1.36% (9.5 mV)
 ============== ==================== ==============================
 
-The figures come from sign-off's IR check in run r15, on the delivered final
-database, at 91.3 mW (TT, the functional workload). The block's drop rests on
+The figures come from sign-off's IR check in run r18, on the delivered final
+database of the ECO, at 91.3 mW (TT, the functional workload). The block's drop rests on
 estimated macro powers (melkweg_wc Specification, section Power grid), so it is
 an estimate.
 
@@ -270,7 +271,7 @@ each from scan_in[i] to scan_out[i]. The reset synchronizer flops are on no
 chain.
 
 ======= ========= ========================== =====================================
-chains  clock     flops                      length (runs r10 to r15)
+chains  clock     flops                      length (runs r10 to r18)
 ======= ========= ========================== =====================================
 0 to 2  fab_clk   fabric stages              384 each
 3 to 15 core_clk  core and AXI4-Lite flops   515 or 516 (6,704 on 13 chains)
@@ -455,16 +456,17 @@ the tables above are printed by the check, whose report is model_check.txt in
 the reports folder of the build. It also loads the delivered netlist, SPEF
 and SDC of each mode in OpenSTA at SS and FF, and the netlist with physical
 cells and the shift SDC in OpenROAD at SS, as a parent would, and fails on a
-negative worst slack in any of them. In run r15 they read the signed figures
-of the block in shift mode and within 1.8 ps of them in func mode.
+negative worst slack in any of them. In run r18, on the views of the ECO's
+database, they read the signed figures of the block in shift mode and within
+2.1 ps of them in func mode.
 
 ======= ====== ================ =============== ====================
 mode    corner worst setup (ps) worst hold (ps) signed setup, hold
 ======= ====== ================ =============== ====================
-func    SS     +4.15            +20.41          +4.2, +20.4
-func    FF     +179.99          +2.90           +178.2, +2.9
-shift   SS     +1,096.85        +20.41          +1,096.8, +20.4
-shift   FF     +1,103.25        +2.90           +1,103.2, +2.9
+func    SS     +5.16            +23.16          +5.2, +23.2
+func    FF     +181.31          +3.15           +179.2, +3.2
+shift   SS     +1,096.80        +23.16          +1,096.8, +23.2
+shift   FF     +1,103.22        +3.15           +1,103.2, +3.2
 ======= ====== ================ =============== ====================
 
 The worst setup figure in shift mode is the recovery check of fab_rst_n. With
@@ -472,9 +474,10 @@ the shift SDC of release 1.0 (test input shift_port_case.tcl, which puts the
 case analysis back on the port) the check fails on the shift-mode hold, with
 -53.20 ps at SS and -57.27 ps at FF.
 
-On the views of run r15's final database the models matched the block
-within 0.79 ps on every sampled port (inputs exactly, outputs up to 0.79 ps
-pessimistic; 110 setup and 58 hold comparisons), and the check passed. On run
+On the views of run r18 (the ECO's final database, release 1.1) the models
+matched the block within 0.79 ps on every sampled port (inputs exactly,
+outputs up to 0.79 ps pessimistic; 110 setup and 58 hold comparisons), and the
+check passed. Run r15's views of release 1.0.1 had matched within 0.79 ps too. On run
 r11's views it had matched within 0.93 ps, and it failed on three bad copies of
 those views. With the TT model removed it stopped at once. With the SS model copied
 in place of the FF model it failed on 79 items, among them the operating

@@ -210,3 +210,15 @@ every figure rests on the typical-only SRAM views derated by 10%, so they are es
      - 0 (router and deck)
      - 63,239 with taps (341 added, 242 removed)
      - 7,345 (signed)
+   * - r18_release
+     - 7bb4f2c with eco/zero_counters_rtl.patch (release 1.1, commit bf42bd0)
+     - 12
+     - one `make signoff` from a clean checkout: release flow, ECO, views, both sign-offs SIGNOFF PASS
+       with the release bars, every own script passed on both databases
+     - -122.9 (ECO routed), +5.2 (signed); release database +4.2
+     - 0 (signed)
+     - +3.2 (signed, FF); release database +2.9
+     - 0
+     - 0 (router and deck)
+     - 63,239 with taps (341 added, 242 removed)
+     - 7,345 (signed)

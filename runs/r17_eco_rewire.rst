@@ -86,7 +86,9 @@ The first routing of this form held every other wire as special metal and routed
   the release lacks, none of them corner spacing.
 
 The route stage is now the held-wire route followed by that plain route, each in a session of its own.
-On the final form it routed 3,510 nets with the rest held (0 violations after 7 passes, 10.5 minutes),
+On the final form it routed 3,510 nets with the rest held (0 violations after 7 passes, 10.5 minutes;
+the release run r18 logged 13 passes, 3,174 to 0, for the same stage with the same result, and the log
+behind the count of 7 did not survive),
 and the plain route went from 35 to 0 violations in 10 minutes. Against the release's wires:
 
 .. code-block:: text
