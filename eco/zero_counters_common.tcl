@@ -161,7 +161,9 @@ proc wire_length {wire} {
 # After routing, the special shapes are dropped and the wires attached again as they were.
 # Where the new cells are dense, the held wires left the router no room (8,000 violations that did
 # not fall in five passes), so the signal nets crossing such a window are routed again too.
-proc route_changed_nets {names window_cells report} {
+# iterations caps the detailed router's passes (0: the router's own limit); a plain route of the whole
+# block follows every held-wire route and mends what is left.
+proc route_changed_nets {names window_cells report {iterations 0}} {
   global block reports results
   # The release's stored pin access points go first: with them in the database, the router's write of
   # its new access points crashed (signal 11 in dbITerm::setAccessPoint) once nets were held as
@@ -274,7 +276,8 @@ proc route_changed_nets {names window_cells report} {
   set_global_routing_layer_adjustment M2 0.5
   set_global_routing_layer_adjustment M3-M7 0.15
   global_route -congestion_iterations 50 -congestion_report_file $reports/${report}_congestion.rpt
-  detailed_route -output_drc $reports/${report}_drc.rpt -drc_report_iter_step 1 -verbose 1
+  set limit [expr {$iterations > 0 ? [list -droute_end_iter $iterations] : {}}]
+  detailed_route -output_drc $reports/${report}_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$limit
 
   # the held wires back on their nets
   foreach pair $held {

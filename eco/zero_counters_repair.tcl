@@ -132,17 +132,21 @@ set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TA
 set added {}
 set routed {}
 set count 0
+# The endpoints are listed before the first edit, since the timer's paths do not outlive a netlist change
+set ends {}
 foreach end [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1] {
   set pin [[$end path] pin]
-  if {[$pin is_top_level_port]} {
-    continue
+  if {![$pin is_top_level_port]} {
+    lappend ends $pin
   }
-  set inst [$block findInst [get_full_name [$pin instance]]]
-  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+}
+foreach pin $ends {
+  # the timer's pin object, not its name: names with brackets match no database instance by name
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
   for {set step 0} {$step < 8} {incr step} {
-    set name [get_full_name $pin]
-    set hold [get_property [get_pins $name] slack_min]
-    set setup [get_property [get_pins $name] slack_max]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
     if {$hold >= $hold_target || $setup < 20.0} {
       break
     }
@@ -181,7 +185,9 @@ if {[llength $added] > 0} {
     $inst setPlacementStatus PLACED
   }
   check_placement
-  route_changed_nets [lsort -unique $routed] {} eco_repair_route
+  # Held wires can leave a buffer's pin no way out: a trial with 54 buffers kept four shorts against held
+  # wires for 26 passes. The held route stops after eight passes and the plain route below mends the rest.
+  route_changed_nets [lsort -unique $routed] {} eco_repair_route 8
 }
 
 set changes [open $reports/eco_repair_changes.txt w]

@@ -172,12 +172,13 @@ at each step, from the stage reports (setup at SS and hold at FF):
      - +5.2
      - +3.2
 
-The router touched 2,143 of the release's nets (their wires differ from the release's), added 341
-and removed 242. Sign-off counts 2,870 nets rerouted, since it also counts nets whose wires moved
-by the plain route around a violation. The layout picture ``runs/layout_eco.png`` marks the 341
-added cells in red and the 66 cells resized by the repair in blue (scripts/layout_picture.py with
-``-rd changes=...`` on the two change reports); all of them lie in the AXI4-Lite register block
-north of the middle of the die.
+The project's count (eco/wire_changes.py, which compares each net's wires with the release's) is
+2,143 of the release's nets rerouted, 341 added and 242 removed; sign-off's frozen check counts 2,870
+nets rerouted by its own rule, which was not traced. The layout picture ``runs/layout_eco.png`` marks
+the 341 added cells in red and the 43 release cells resized by the repair in blue (23 of the repair's
+66 swaps were of added cells, which stay red), drawn by scripts/layout_picture.py with ``-rd
+changes=...`` on the two change reports. They lie together north of the die's middle, with a few
+resized cells to the east.
 
 .. image:: layout_eco.png
 
@@ -233,3 +234,37 @@ Not run or not judged
 * The bench processes share one random stream, so a coverage build and a plain build run different
   stimulus.
 * Margins stay thin: setup +5.2 ps, hold +3.2 ps, core_clk port skew 50.2 of 55.6 ps.
+
+After the release: the hold-buffer step tried
+---------------------------------------------
+
+No endpoint of the ECO missed hold, so the repair's hold-buffer step (place a buffer before the data
+pin of each endpoint under the target, route the buffers' nets with every other wire held, then the
+plain route) had never run. It was tried on a copy of this run's routed and extracted ECO database
+with ``ECO_HOLD_TARGET=10`` (ps), so that endpoints under 10 ps of hold get buffers. Two faults
+came up and are fixed after release 1.1:
+
+- The step looked up each endpoint's instance by the timer's name, and names with brackets matched
+  no database instance (``invalid command name "NULL"``). It now takes the database pin from the
+  timer's pin object.
+- The timer's path objects were read after the first buffer changed the netlist, and the timer
+  stopped on an assertion in its edge table (signal 6). The endpoints are now listed before the
+  first edit.
+
+With both fixed, the step placed 54 buffers (BUFx2) and raised the worst hold at FF from 3.2 to
+10.1 ps before their wires, with setup unchanged at +5.2 ps. The held-wire route of their 108 nets
+kept four shorts on M2 between a buffer's net and a held neighbour for 26 passes (about 1.4 minutes
+each), where the held wires left the new pins no way out, and was stopped. The held route of the
+repair now stops after eight passes and leaves the rest to the plain route of the whole block that
+follows it. In the second trial the held route ended after its eight passes with 108 nets routed
+(426.5 um of wire) and the plain route started from four violations. The plain route kept those four violations through
+its 13 passes (21 minutes) and ended with them, so the step does not yet give a clean route where a
+buffer lands beside held wires. Timing with the buffers' wires extracted was not measured. The
+hold-buffer step therefore stays unproven: a hold miss in a later ECO would need those shorts mended
+(for instance by releasing the neighbours' nets around each buffer, as the cone step's route does in
+crowded tiles) before sign-off.
+
+These changes alter eco/zero_counters_repair.tcl and eco/zero_counters_common.tcl, which release
+1.1's ECO stages read, so ``make`` redoes those stages on the next build. At the target of 0 ps no
+endpoint takes a buffer and the held route of the cone stage keeps the router's own pass limit, so
+the result should equal this run's; that rebuild has not been run.

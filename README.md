@@ -10,7 +10,8 @@ macros, built from RVT and LVT cells only (no SLVT), for 900 MHz at SS (0.63 V, 
 ![layout of the routed block, drawn by scripts/layout_picture.py](runs/layout.png)
 
 The picture is the final database of release 1.0, run r14, which release 1.0.1 (run r15) rebuilt byte for byte
-(293.76 x 145.80 um core). The tag banks stand along the
+(293.76 x 145.80 um core). Release 1.1 keeps every cell of it in place; its ECO's new and resized cells are
+marked in [runs/layout_eco.png](runs/layout_eco.png). The tag banks stand along the
 north edge and the dirty and in-flight banks along the south edge of the west region, the drive queues in
 the north-east and the staging banks in the south-east. The ddr_ pins sit on the south edge between the
 in-flight and staging banks, where the standard-cell rows reach it. The two fabric stages fill 12 um
@@ -18,33 +19,35 @@ columns along the west and east core edges.
 
 ## Targets and results
 
-All figures come from run r15, the release run of release 1.0.1 ([runs/r15_release.rst](runs/r15_release.rst)):
-one `make signoff` from a clean checkout of commit 1d6a697 (RTL 7bb4f2c), sign-off with the release bars, key
-lines in [runs/signoff_r15.txt](runs/signoff_r15.txt). Run r14 (release 1.0) gave the same figures. A row that names another source
-says so. Figures that rest on the typical-only SRAM views
+All figures are those of the delivered design of release 1.1, the final database of the zero-counters ECO,
+from run r18 ([runs/r18_release.rst](runs/r18_release.rst)): one `make signoff` from a clean checkout of commit
+bf42bd0, sign-off of the ECO configuration with the release bars, key lines in
+[runs/signoff_r18.txt](runs/signoff_r18.txt). The release configuration in the same run (release 1.0.1's
+database, which release 1.1 leaves as signed) gave run r15's figures, which the last column names where they
+differ. A row that names another source says so. Figures that rest on the typical-only SRAM views
 (timing derated by 10%, power and drop) are estimates.
 
 | target | specification | measured | from | state |
 |---|---|---|---|---|
-| setup at SS with 5% OCV, mode func | slack >= 0 at 900 MHz | +4.2 ps (u_read_balancer.last_b_q into u_lookup_pipeline.fifo_entry) | r15 sign-off | met |
-| setup, mode shift (100 MHz) | slack >= 0 | met in every corner; the delivered views read the signed shift figures in OpenSTA | r15 sign-off | met |
-| hold at SS and FF, both modes | slack >= 0 | +2.9 ps at FF, +20.4 ps at SS | r15 sign-off | met |
-| no SLVT in netlist, DEF and GDS | 0 cells | 0 in synth.v, final.def and final.gds, and in the delivered netlist and GDS | r15 Vt report | met |
-| RVT share of standard cells | >= 25% | 97.0% (53,255 RVT, 1,649 LVT; taps, filler and decap not counted) | r15 Vt report of the DEF and GDS | met |
+| setup at SS with 5% OCV, mode func | slack >= 0 at 900 MHz | +5.2 ps (mapper_phase into u_mapper.stage1_node); release database +4.2 ps | r18 sign-off | met |
+| setup, mode shift (100 MHz) | slack >= 0 | met in every corner; the delivered views read the signed shift figures in OpenSTA | r18 sign-off and model check | met |
+| hold at SS and FF, both modes | slack >= 0 | +3.2 ps at FF, +23.2 ps at SS; release database +2.9 and +20.4 ps | r18 sign-off | met |
+| no SLVT in netlist, DEF and GDS | 0 cells | 0 in synth.v, final.def and final.gds, and in the delivered netlist and GDS | r18 Vt report | met |
+| RVT share of standard cells | >= 25% | 96.9% (53,288 RVT, 1,715 LVT; taps, filler and decap not counted); release database 97.0% | r18 Vt report of the DEF and GDS | met |
 | command to admit or stall response | <= 6 cycles | 5 (4 or 5 with the slot phase) | bench, run workload | met |
 | set state written in one cycle seen by the next slot | next cycle | back-to-back same-set cases pass | bench, run commands | met |
 | lookup rate | one every 2 cycles | 2.0 cycles a lookup | bench, run workload | met |
 | 64 KiB line destaged to both copies | <= 4,096 cycles | 4,096 | bench, run workload | met |
-| pass-through | exactly 2 fabric cycles | 2 cycles; two fab_clk registers on all 576 bits | bench; pass-through check on r15 | met |
-| static IR drop per rail | <= 2.5% | 1.17% VDD, 1.14% VSS at 91.3 mW | r15 sign-off | met |
-| DRC, routing and LVS | clean | clean, no class beyond a stock block's, on every window drawn: 300 of 450 windows in 20 draws (the default and seeds 1 to 19) | r15 sign-off | met |
-| clock pin slew at TT | <= 60 ps | 35.4 ps | r15 sign-off | met |
-| registers at ports near the mean clock arrival | within 5% of the period | core_clk 50.0 ps against 55.6 ps, fab_clk 26.3 ps against 62.5 ps at SS, no register over (r11: 76.9 ps) | r15 sign-off | met |
-| slew, capacitance, port buffers | Liberty limits, a buffer at each port | 0 pins over, every port buffered | r15 sign-off | met |
-| scan | 16 chains, 3 fabric of 384, 13 core within 10% | 16 chains, 7,856 flops flushed | chain flush on r15 | met |
-| size | about 50,000 cells as placed | 54,904 placed standard cells without taps and fill at NUM_DRIVES 12 (39,365 at synthesis) | r15 sign-off and Vt report | planned size corrected in the specification |
-| die area (goal) | <= 43,785 um2 | 43,784 um2 | r15 sign-off | met |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs, 99.8% lines, 99.0% branches, 29 of 30 and 19 of 20 | r15 sign-off | met |
+| pass-through | exactly 2 fabric cycles | 2 cycles; two fab_clk registers on all 576 bits | bench; pass-through check on r18 | met |
+| static IR drop per rail | <= 2.5% | 1.17% VDD, 1.14% VSS at 91.3 mW | r18 sign-off | met |
+| DRC, routing and LVS | clean | clean, no class beyond a stock block's, on every window drawn: on the ECO database 224 of 450 windows in 7 draws (the default and seeds 1 to 6), all 17 windows with an added cell among them; on the release database 300 of 450 in 20 draws (r15) | r18 sign-off; r15 and its draws | met |
+| clock pin slew at TT | <= 60 ps | 35.4 ps | r18 sign-off | met |
+| registers at ports near the mean clock arrival | within 5% of the period | core_clk 50.2 ps against 55.6 ps, fab_clk 25.9 ps against 62.5 ps at SS, no register over (r11: 76.9 ps) | r18 sign-off | met |
+| slew, capacitance, port buffers | Liberty limits, a buffer at each port | 0 pins over, every port buffered | r18 sign-off | met |
+| scan | 16 chains, 3 fabric of 384, 13 core within 10% | 16 chains, 7,856 flops flushed; the ECO's two new flops are on no chain | chain flush on r18 | met |
+| size | about 50,000 cells as placed | 55,003 placed standard cells without taps and fill at NUM_DRIVES 12 (39,397 at synthesis) | r18 sign-off and Vt report | planned size corrected in the specification |
+| die area (goal) | <= 43,785 um2 | 43,784 um2 | r18 sign-off | met |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs of the patched bench, 99.8% lines, 99.0% branches, 29 of 30 and 19 of 20; the release bench the same on the release RTL | r18 sign-off | met |
 
 ## Release 1.0.1
 
@@ -87,25 +90,55 @@ none of which fails a target:
   complete OK, so its drive audit misses a copy that completed OK beside a failed one (review finding Z6).
   The patched bench of release 1.1 records every OK completion.
 
-## Release 1.1 (in progress)
+## Release 1.1
 
-Release 1.1 adds CTRL.zero counters (bit 5) as a functional ECO on the routed database of release 1.0.1,
-so that the released design stays as signed and `make` still rebuilds it. The RTL and bench changes are
-patches in eco/, which make applies to copies under build/. eco/zero_counters.mk synthesizes the patched
-RTL, mends each changed register on the release database by the cheapest proven change (a release net,
-pins of its own gates moved to new signals, or a copied cone), places the new cells with every other cell
-locked, routes the changed nets with every other wire held and then once plainly, extracts, repairs,
-fills and writes the GDS. Its sign-off configuration, signoff/melkweg_wc_zero_counters.toml, holds the
-result to the release's ports, pins, pin order, outline, placement and clock tree, with the removed cells
-and the new flops under except. `make views` writes the hand-off views from the ECO database, and
-`make signoff` signs off both configurations. The record is [runs/r17_eco_rewire.rst](runs/r17_eco_rewire.rst).
+Release 1.1 is commit bf42bd0. It adds CTRL.zero counters (bit 5), a write-one bit that clears every event
+counter and DRIVE_COMMANDS[d] while traffic runs, as a functional ECO on the routed database of release
+1.0.1, so that the released design stays as signed and `make` still rebuilds it. The delivered design is the
+ECO's final database: `make views` writes every hand-off view from it. One `make signoff CORES=12
+SIGNOFF_FLAGS="-j 8 --release"` from a clean checkout with an empty build folder (run r18, 227 minutes on a
+new machine) rebuilt the release, ran the ECO and the views, and ended with **SIGNOFF PASS** for both
+configurations under the release bars: melkweg_wc (28 passed) and melkweg_wc-zero_counters (29 passed,
+frozen and the change's goals among them). The model check passed on the ECO's views, and the Vt report,
+floorplan check, four-state run, chain flush and pass-through check passed on both final databases. The
+lock check was not applicable in that clone, which lay outside the folder of the locked limits; it passed
+on its own (`--only lock`) for both configurations in a checkout of the same files. Records:
+[runs/r18_release.rst](runs/r18_release.rst) (the release run) and
+[runs/r17_eco_rewire.rst](runs/r17_eco_rewire.rst) (how the ECO came to its form).
 
-Release 1.1 is not released yet: the release run, one `make signoff` with the release bars from a clean
-checkout with an empty build folder, has not been made, and `make views` has not run on the ECO database.
-The ECO's stages and its sign-off ran in a scratch checkout on release 1.0.1's database (run r17): 341
-cells added, 242 removed, 2,870 nets rerouted, setup +5.2 ps at SS, hold +3.2 ps at FF, and every own
-script passed on its database. The two new flops (zero_counters and command_zeroed_q) are on no scan
-chain.
+How the change is made: the RTL and bench changes are patches in eco/, which make applies to copies
+under build/. eco/zero_counters.mk synthesizes the patched RTL, mends each changed register on the release
+database by the cheapest change that z3 proves (a release net, pins of the register's own gates moved to new
+signals, or a copied cone), places the new cells with every other cell locked, routes the changed nets with
+every other wire held and then once plainly, extracts in a session of its own, repairs on the extracted
+parasitics, fills and writes the GDS. Its sign-off configuration, signoff/melkweg_wc_zero_counters.toml,
+holds the result to the release's ports, pins, pin order, outline, placement and clock tree, with only the
+removed cells and the new flops under except, and sets goals on the change counted before the ECO ran.
+
+| figure (run r18) | release database | ECO database, delivered |
+|---|---|---|
+| cells added, removed, resized, moved | - | 341, 242, 43, 0 (goals: at most 361 added, 361 moved) |
+| nets rerouted | - | 2,870 (goal: at most 3,202) |
+| setup at SS | +4.2 ps | -122.9 ps after routing, +5.2 ps after 66 RVT-to-LVT swaps |
+| hold at FF / SS | +2.9 / +20.4 ps | +3.2 / +23.2 ps, no hold buffer needed |
+| port skew core_clk / fab_clk | 50.0 / 26.3 ps | 50.2 / 25.9 ps |
+| IR drop, power | 1.17%, 91.33 mW | 1.17%, 91.33 mW |
+| RVT share, SLVT | 97.0%, 0 | 96.9%, 0 |
+
+What is open in release 1.1, none of which fails a target:
+
+- The two new flops (zero_counters and command_zeroed_q) are plain flops on no scan chain.
+- DRC: each sign-off draws 90 of the 450 windows; seven draws of the ECO database covered 224 windows, among them all 17 that hold an added cell, and
+  226 were never drawn (windows crossed only by rerouted wires were not counted).
+- The release bench keeps the drive-audit gap of review finding Z6; the patched bench closes it.
+- The bench processes share one random stream, so a coverage build and a plain build run different
+  stimulus.
+- Margins stay thin (setup +5.2 ps, hold +3.2 ps, core_clk port skew 50.2 of 55.6 ps), and the weaknesses
+  listed under release 1.0 hold for release 1.1 too.
+- No endpoint of the ECO missed hold, so the repair's hold-buffer step did not run in release 1.1. A trial
+  afterwards with a 10 ps target (r18 record) found and fixed two faults in that step and placed 54 buffers
+  (hold 3.2 to 10.1 ps before wires), but the routing of their nets ended with four shorts against
+  neighbouring wires, so the step is not yet proven.
 
 ## Documents
 
@@ -142,10 +175,10 @@ view under `build/`.
 | command | what it does | time on 8 threads |
 |---|---|---|
 | `make ci` | the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the same design, bench and mutants checks of the zero-counters ECO configuration on the patched RTL and bench, the four-state run on both RTLs, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check | about 20 min |
-| `make gds` | synthesis, floorplan, placement, clock tree, global and detailed routing, the ECO stage on extracted parasitics, final database and GDS under `build/melkweg_wc/` | about 1 hour |
-| `make eco-zero-counters` | the zero-counters ECO on the release's final database (eco/zero_counters.mk): patched RTL and bench copies, synthesis, cones, placement, routing, extraction, repair, fill and GDS under `build/melkweg_wc_zero_counters/` | about 45 min more |
-| `make views` | the hand-off views from the ECO's final database into `build/melkweg_wc_zero_counters/views/`, and the check of the timing models against the block | about 5 min more |
-| `make signoff` | `make gds`, the ECO and `make views`, then the whole `signoff run` of both configurations (`SIGNOFF_FLAGS`, by default `-j CORES`; a release adds `--release`), and on each final database the Vt report, the floorplan check, the four-state run, the chain flush and the pass-through check | about 1 hour more |
+| `make gds` | synthesis, floorplan, placement, clock tree, global and detailed routing, the ECO stage on extracted parasitics, final database and GDS under `build/melkweg_wc/` | 96 min in r18 |
+| `make eco-zero-counters` | the zero-counters ECO on the release's final database (eco/zero_counters.mk): patched RTL and bench copies, synthesis, cones, placement, routing, extraction, repair, fill and GDS under `build/melkweg_wc_zero_counters/` | 55 min more in r18 |
+| `make views` | the hand-off views from the ECO's final database into `build/melkweg_wc_zero_counters/views/`, and the check of the timing models against the block | 11 min more in r18 |
+| `make signoff` | `make gds`, the ECO and `make views`, then the whole `signoff run` of both configurations (`SIGNOFF_FLAGS`, by default `-j CORES`; a release adds `--release`), and on each final database the Vt report, the floorplan check, the four-state run, the chain flush and the pass-through check | 65 min more in r18 (227 min in all) |
 | `make model` | both Murphi models and their seeded counterexample runs (not in CI) | about 5 min |
 
 `build/` is a work folder and is never committed. Every result is rebuilt from the committed files, and a
@@ -160,6 +193,7 @@ orientation, keep-outs, pin sides, layers, chains), `scripts/chain_flush.py` (a 
 chains), `scripts/passthrough_check.tcl` (exactly two fab_clk registers on every fabric bit), `scripts/model_check.tcl`
 (the Liberty views' port arcs at SS and FF against the block's own timing with parasitics, and no negative
 slack on the delivered netlist, SPEF and SDC of either mode at SS and FF), `scripts/drc_windows.py` (which
-windows of the die the sign-off DRC runs covered, counted from their window files), and
+windows of the die the sign-off DRC runs covered, counted from their window files, and with `--cells` which
+windows that hold a change's added cells were drawn), and
 `flow/ci_checks.tcl` (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies).
 Skew at port registers is judged by the clocks check of `signoff` itself, so the project has no script for it.
