@@ -12,7 +12,7 @@ SDC_FUNC ?= constraints/melkweg_wc_func.sdc
 SDC_SHIFT ?= constraints/melkweg_wc_shift.sdc
 
 export RESULTS = $(BUILD)
-export RTL_FILES SDC_FUNC SDC_SHIFT THREADS
+export DESIGN RTL_FILES SDC_FUNC SDC_SHIFT THREADS
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR ?= /tmp
 export TERM ?= dumb
@@ -167,6 +167,9 @@ $(BUILD)/final.gds: $(BUILD)/gds.hash
 # The counter-zero ECO on the release database (eco/zero_counters.mk). Release 1.1 delivers its
 # database, so the hand-off views are written from it; the release's own database stays as signed.
 include eco/zero_counters.mk
+
+# the derivative at 16 drives (d16/d16.mk): the same flow on its own sources and folder
+include d16/d16.mk
 
 # hand-off views of the final block: timing models and parasitics at each corner, constraints of both
 # modes, abstract, netlists, layout, pin order and Vt mix, then the check of the models against the block

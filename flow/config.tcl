@@ -1,4 +1,5 @@
-set design melkweg_wc
+# the release block, or the 16-drive derivative when its make rules set DESIGN
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "melkweg_wc"}]
 set platform build/platform
 set results [expr {[info exists ::env(RESULTS)] ? $::env(RESULTS) : "build/$design"}]
 set reports $results/reports

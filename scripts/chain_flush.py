@@ -14,6 +14,7 @@ parser.add_argument("database", nargs="?", default="build/melkweg_wc/final.odb")
 parser.add_argument("--chains", default="build/melkweg_wc/reports/scan_chains.txt")
 parser.add_argument("--work", default="build/chain_flush")
 parser.add_argument("--margin", type=int, default=64)
+parser.add_argument("--design", default="melkweg_wc")
 args = parser.parse_args()
 
 chain_count = 16
@@ -103,9 +104,9 @@ with open(os.path.join(args.work, "pattern.txt"), "w") as table:
         table.write("".join(str(pattern[chain][cycle]) for chain in reversed(range(chain_count))) + "\n")
 
 # testbench: shift the fabric chains on fab_clk alone, then the others on core_clk alone
-header = re.search(r"^module melkweg_wc\b.*?;(.*?)^\s*(wire|[A-Za-z]\w*_ASAP7)", text, flags=re.S | re.M)
+header = re.search(rf"^module {args.design}\b.*?;(.*?)^\s*(wire|[A-Za-z]\w*_ASAP7)", text, flags=re.S | re.M)
 if header is None:
-    fail("the netlist has no module melkweg_wc")
+    fail(f"the netlist has no module {args.design}")
 inputs = re.findall(r"^\s*input\s+(?:\[\d+:\d+\]\s+)?(\w+);", header.group(1), flags=re.M)
 driven = {"core_clk", "fab_clk", "scan_en", "scan_in"}
 for port in ("core_clk", "fab_clk", "scan_en", "scan_in"):
@@ -144,7 +145,7 @@ module chain_flush_tb;
   reg [{chain_count - 1}:0] pattern [0:{cycles - 1}];
   integer cycle;
 
-  melkweg_wc dut (
+  {args.design} dut (
     .core_clk(core_clk),
     .fab_clk(fab_clk),
     .scan_en(1'b1),

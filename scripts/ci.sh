@@ -7,6 +7,7 @@ bench_cores=$(( cores >= 8 ? 4 : 1 ))
 flow_cores=$(( cores > 2 * bench_cores ? cores - 2 * bench_cores : 1 ))
 config=signoff/melkweg_wc.toml
 eco_config=signoff/melkweg_wc_zero_counters.toml
+d16_config=signoff/melkweg_wc_d16.toml
 placed=build/melkweg_wc/placed.odb
 mkdir -p build/ci
 passed=0
@@ -41,8 +42,15 @@ echo "== signoff sources of the ECO: log in build/ci/signoff-eco-sources.log"
 signoff run $eco_config -j $bench_cores --only design,bench,mutants --out build/signoff-ci-eco > build/ci/signoff-eco-sources.log 2>&1 &
 eco_sources=$!
 
+# the 16-drive derivative: lock, design and bench on its own RTL and bench copies
+step d16-sources make d16-bench
+echo "== signoff sources of the derivative: log in build/ci/signoff-d16-sources.log"
+signoff run $d16_config -j $bench_cores --only lock,design,bench --out build/signoff-ci-d16 > build/ci/signoff-d16-sources.log 2>&1 &
+d16_sources=$!
+
 step four-state bash scripts/four_state.sh
 step four-state-eco bash scripts/four_state.sh rtl/lite_regs.sv=build/melkweg_wc_zero_counters/rtl/lite_regs.sv
+step four-state-d16 env DESIGN=melkweg_wc_d16 DESIGN_JSON=build/melkweg_wc_d16/design.json bash scripts/four_state.sh
 
 # flow through global placement, then its constraints, taps, floorplan and scan
 echo "== flow: make ci-flow CORES=$flow_cores"
@@ -68,6 +76,11 @@ wait $eco_sources
 status=$?
 cat build/ci/signoff-eco-sources.log
 record signoff-eco-sources $status
+
+wait $d16_sources
+status=$?
+cat build/ci/signoff-d16-sources.log
+record signoff-d16-sources $status
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

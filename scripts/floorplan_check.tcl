@@ -44,6 +44,23 @@ check {$scan_chains == 16 && $fabric_chains == 3} "flow stitches 16 chains, 3 of
 check {$die_width > $die_height && abs($die_width / $die_height - 2.0) <= 0.02} \
   [format "outline %.2f x %.2f um is 2:1 with the long side east-west" $die_width $die_height]
 
+# outline fixed at rtl freeze from each block's synthesized area after the scan swap
+set outlines {
+  melkweg_wc     {295.920 147.960 293.760 145.800 540}
+  melkweg_wc_d16 {300.240 150.120 298.080 147.960 548}
+}
+if {![dict exists $outlines $design]} {
+  check 0 "$design has a recorded outline"
+} else {
+  lassign [dict get $outlines $design] fixed_die_width fixed_die_height fixed_core_width fixed_core_height fixed_rows
+  check {abs($die_width - $fixed_die_width) < 0.001 && abs($die_height - $fixed_die_height) < 0.001} \
+    [format "die %.3f x %.3f um is the fixed %.3f x %.3f um" $die_width $die_height $fixed_die_width $fixed_die_height]
+  check {abs($core_width - $fixed_core_width) < 0.001 && abs($core_height - $fixed_core_height) < 0.001} \
+    [format "core %.3f x %.3f um is the fixed %.3f x %.3f um" $core_width $core_height $fixed_core_width $fixed_core_height]
+  check {abs($core_height / 0.27 - $fixed_rows) < 0.001} \
+    [format "core holds %.0f rows of 0.27 um, the fixed %d" [expr {$core_height / 0.27}] $fixed_rows]
+}
+
 # starting utilization, from the floorplan database: cells and macros over the core, taps aside
 set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $::env(FLOORPLAN_DB)

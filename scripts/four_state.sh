@@ -2,12 +2,14 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-work=build/four_state
-mkdir -p $work
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog
 
-# rtl in the order of design.json
-mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+# rtl in the order of design.json; the derivative gives its own copy and top name
+design=${DESIGN:-melkweg_wc}
+design_json=${DESIGN_JSON:-design.json}
+work=build/four_state/$design
+mkdir -p $work
+mapfile -t files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
 
 # each argument FILE=REPLACEMENT builds with REPLACEMENT in place of the RTL file FILE. with
 # rtl/reset_sync.sv=tests/cases/reset_sync_unreset.sv the run must end in FOUR-STATE FAIL, since
@@ -35,8 +37,11 @@ for macro in fakeram_256x128 fakeram_256x64 fakeram7_256x32; do
     memories+=($work/$macro.v)
 done
 
+sed "s/^  melkweg_wc dut (/  $design dut (/" tests/cases/four_state_tb.sv > $work/four_state_tb.sv
+grep -q "^  $design dut (" $work/four_state_tb.sv || { echo "FOUR-STATE FAIL: the bench instantiates no $design"; exit 1; }
+
 if ! iverilog -g2012 -o $work/four_state.vvp -s four_state_tb \
-        tests/cases/four_state_tb.sv tests/cases/icg_model.v "${memories[@]}" "${files[@]}" > $work/build.log 2>&1; then
+        $work/four_state_tb.sv tests/cases/icg_model.v "${memories[@]}" "${files[@]}" > $work/build.log 2>&1; then
     cat $work/build.log
     echo "FOUR-STATE FAIL: Icarus could not build the design"
     exit 1

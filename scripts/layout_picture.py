@@ -1,4 +1,4 @@
-# run from the checkout: klayout -zz -r scripts/layout_picture.py (options: -rd odb=FILE -rd png=FILE
+# run from the checkout: klayout -zz -r scripts/layout_picture.py (options: -rd design=NAME -rd odb=FILE -rd png=FILE
 # -rd changes=FILE ...: change reports whose 'added NAME' and 'resized NAME' lines name cells drawn in colour)
 import fnmatch
 import os
@@ -7,7 +7,8 @@ import subprocess
 
 import pya
 
-build = "build/melkweg_wc"
+design = globals().get("design") or "melkweg_wc"
+build = f"build/{design}"
 odb = globals().get("odb") or next(
     (path for path in (f"{build}/final.odb", f"{build}/routed.odb") if os.path.exists(path)), f"{build}/final.odb")
 png = globals().get("png") or "runs/layout.png"
@@ -285,7 +286,7 @@ for side in ("west", "east", "south", "north"):
         label(pin_text_layers[family], families[family][0], label_size, anchor, align)
 
 # database name and size in the south-west corner, or the north-west one where the key is long
-note = f"melkweg_wc {os.path.basename(odb)}, die {die.width():.1f} x {die.height():.1f} um"
+note = f"{design} {os.path.basename(odb)}, die {die.width():.1f} x {die.height():.1f} um"
 note_y = frame.top - 12 * pixel if changed else frame.bottom + 12 * pixel
 label(labels, note, 10, pya.DPoint(frame.left + 8 * pixel if changed else die.left, note_y), "left")
 

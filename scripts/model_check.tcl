@@ -1,6 +1,6 @@
 #!/usr/bin/env tclsh
 
-set design melkweg_wc
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "melkweg_wc"}]
 set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/$design/views"}]
 set work [expr {[info exists ::env(WORK)] ? $::env(WORK) : "build/$design/model_check"}]
 set tolerance 2.0

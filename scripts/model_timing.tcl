@@ -1,4 +1,4 @@
-set design melkweg_wc
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "melkweg_wc"}]
 set views $::env(VIEWS)
 set work $::env(WORK)
 set corner $::env(CORNER)

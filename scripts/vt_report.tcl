@@ -191,7 +191,7 @@ proc count_gds {file} {
   return [dict get $references $top]
 }
 
-set design melkweg_wc
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "melkweg_wc"}]
 if {$argc == 0} {
   puts stderr "usage: vt_report.tcl FILE.v|FILE.def|FILE.gds ... \[CELLS.lef ... CELLS.lib ...\]"
   exit 2
