@@ -113,3 +113,26 @@ d16-signoff: d16-views d16-bench
 	python3 scripts/chain_flush.py $(D16_BUILD)/final.odb --design $(D16) --chains $(D16_BUILD)/reports/scan_chains.txt \
 	  --work $(D16_BUILD)/chain_flush
 	DB=$(D16_BUILD)/final.odb $(OPENROAD) scripts/passthrough_check.tcl
+
+# The derivative's bench on its RTL with NUM_DRIVES 12: each run that holds a case only 16 drives
+# reach must fail there, and the other five must pass.
+D16_TWELVE = $(D16_BUILD)/at_twelve
+D16_TWELVE_FAILS := workload mapping drive_reset core_reset lite zero_counters random_seed=2
+
+d16-bench-twelve: $(D16_BUILD)/design.json
+	rm -rf $(D16_TWELVE)
+	mkdir -p $(D16_TWELVE)
+	cp -r $(D16_BUILD)/rtl $(D16_BUILD)/tb $(D16_BUILD)/design.json $(D16_TWELVE)/
+	patch -p1 -d $(D16_TWELVE) --no-backup-if-mismatch < tests/cases/d16_top_twelve_drives.patch
+	sed -i 's|$(D16_BUILD)/|$(D16_TWELVE)/|g' $(D16_TWELVE)/design.json
+	{ printf 'include = "signoff/$(D16).limits.toml"\nname = "$(D16)_at_twelve"\ndesign = "$(D16_TWELVE)/design.json"\n'; \
+	  for macro in fakeram_256x128 fakeram_256x64 fakeram7_256x32; do printf '\n[[macro]]\nname = "%s"\n' $$macro; done; \
+	} > $(D16_TWELVE)/bench.toml
+	signoff run $(D16_TWELVE)/bench.toml --only bench -j 4 --out $(D16_TWELVE)/signoff > $(D16_TWELVE)/signoff.log 2>&1 || true
+	python3 -c 'import json, sys; \
+	  items = json.load(open(sys.argv[1]))["checks"]["bench"]["items"]; \
+	  runs = {i["name"].removeprefix("run/test=").replace(",seed", "_seed"): i["status"] for i in items if i["name"].startswith("run/")}; \
+	  wrong = [r for r, s in runs.items() if (s == "fail") != (r in sys.argv[2:])]; \
+	  [print(r, s) for r, s in sorted(runs.items())]; \
+	  print("TWELVE DRIVES", "FAIL: unexpected " + " ".join(wrong) if wrong or len(runs) != 12 else "PASS: the 16-drive runs fail, the others pass"); \
+	  sys.exit(1 if wrong or len(runs) != 12 else 0)' $(D16_TWELVE)/signoff/report.json $(D16_TWELVE_FAILS)

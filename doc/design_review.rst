@@ -427,6 +427,64 @@ faults were in the text.
        (were 406 and 388) and every run passes in both builds. The release bench (tb/) keeps the
        old rule, since the release's sources stay as signed, so its drive audit misses that case
 
+Derivative review
+=================
+
+The plan of the 16-drive derivative, melkweg_wc_d16, was reviewed from the requirements and the
+plan only. The reviewer worked the cases where 12 drives become 16 against the budgets and the
+widths. Found sound in the same round: the same 16 macros and their area, the second queue macro
+full at 8 drives of 32 slots, the lookup band between the macro rows, the ports, a 12:1 and a 16:1
+select both four mux levels deep, about 1,235 placed cells a drive, the port-register skew on a die
+1.5% wider as a small risk, and the IR drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 42
+
+   * - finding
+     - failing case
+     - severity
+     - fix and covering test
+   * - D1
+     - The release bench instantiates melkweg_wc and runs at the RTL's default of 12 drives, so a
+       netlist run of the derivative has no cell to bind to, and no released case reaches drives
+       12 to 15, the second queue macro's rows 128 to 255 or DRIVE_COMMANDS[12] to [15].
+     - serious
+     - The derivative's bench is the patched bench with d16/bench.patch: its top instantiates
+       melkweg_wc_d16, NUM_DRIVES is 16 in the bench and the reference model, and seven of the
+       twelve runs carry cases that only 16 drives reach (Specification, section Derivative at
+       16 drives). All twelve runs pass on the derivative's RTL, and ``make d16-bench-twelve``
+       shows those seven failing on its RTL at NUM_DRIVES 12 while the other five pass. The
+       released bench had sized itself from the MEMBER registers, so it passed at 12 drives
+       unchanged. Coverage 99.8% of lines and 99.2% of branches, mutants 29 of 30 and 19 of 20
+       on the derivative's configuration
+   * - D2
+     - A 16-member RAID-1E array needs a member count of 16 and a 16-drive RAID-10 array 8 pairs.
+       The widths serve 24 drives, but no released case configures 16 members.
+     - serious (narrowed)
+     - Run mapping places one line on each pair of a 16-member RAID-1E array and three stripes
+       with the top bits set (the mapper's modulo at 16 members), random 2 runs RAID-1E over 16
+       members, and runs workload and core_reset configure RAID-10 over all 16 drives. The
+       mapper's modulo is among the paths that scripts/select_paths.tcl reports (run r19)
+   * - D3
+     - The plan's outline of about 296 x 148 um was one row step too small.
+     - minor
+     - The outline was derived from the derivative's first synthesis: a 298.08 x 147.96 um core
+       in a 300.24 x 150.12 um die (45,072 um2). The floorplan check holds it (run r19)
+   * - D4
+     - The plan froze the RTL, sent an unclosable path to pending, and still called release 1.2
+       signed.
+     - minor
+     - An RTL change that a report shows to be needed is a reviewed patch in d16/, applied to the
+       derivative's copy, with rtl/ as released. The first pass needed none. Release 1.2 is
+       signed only with an empty pending list
+   * - D5
+     - A ceiling of 120,000 cells cannot catch growth, since even 24 drives give about 70,000.
+     - minor
+     - None. The ceiling is twice the estimate because synthesis settings alone move the count
+       by about half. The Specification's size table tracks the counts at the first synthesis
+       and placement (run r19)
+
 Mutants
 =======
 

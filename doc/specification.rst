@@ -824,6 +824,114 @@ Timing is signed at SS, TT and FF with 5% OCV. The SRAM macros have only a
 typical view and are derated by 10%, so every figure that rests on them is an
 estimate.
 
+Derivative at 16 drives
+=======================
+
+melkweg_wc_d16 is a second block that tracks all 16 of the controller's
+drives, so that an array can span every drive. It is built from the same
+sources as release 1.1: the RTL with the counter-zero change, at NUM_DRIVES
+16, with the top module renamed so that a chip can hold both blocks. Clocks,
+modes, resets, ports, port budgets, memories and the bench figures are those
+of the release. The second queue macro now holds drives 8 to 15 in all 256
+rows. ``make d16-gds`` builds it with the release's flow scripts into
+``build/melkweg_wc_d16/``, and ``make d16-signoff`` writes its views and signs
+it with ``signoff/melkweg_wc_d16.toml``.
+
+Size
+----
+
+The per-drive state (depths, free maps, last positions, blocks, the member
+table and DRIVE_COMMANDS) grows by a third, and nothing else does. Cells are
+counted as in the release, at the first synthesis and at the first placement
+with clock tree and hold repair (run r19). The release's column is its own
+build of the same stages in run r18, without the counter-zero change, which
+the release adds as an ECO of 341 cells.
+
+=================================== ================ ================
+cells                               12 drives (r18)  16 drives (r19)
+=================================== ================ ================
+synthesized, macros included        39,381           42,142
+placed, without taps                47,959           51,252
+with clock tree and hold repair     53,804           57,314
+standard cells after the scan swap  5,969 um2        6,399 um2
+scan flops                          7,856            8,378
+=================================== ================ ================
+
+The four drives and the counter-zero change add 3,510 cells with the tree
+and repair, about 880 a drive, and 430 um2 after the scan swap, about 107 um2
+a drive. The plan's estimate of about 1,300 cells and 180 um2 a drive, from
+the counts at 8 and 12 drives, was high, so the derivative is estimated at
+about 58,000 placed cells rather than 60,000.
+
+Outline
+-------
+
+The outline follows the release's rule from the derivative's own synthesis.
+6,399.0 um2 of standard cells after the scan swap and 16,151.5 um2 of macros
+give a core of 43,366.3 um2 at 52%. A 2:1 die around a core inset of 1.08 um
+is then 148.87 um high, which takes 544 rows of 0.27 um. Rows are added until
+the core top lies on the 0.048 um M4 pitch, which gives 548 rows.
+
+=================== ==============================================
+final figure        value
+=================== ==============================================
+core                298.08 x 147.96 um, 548 rows, 5,520 sites
+die                 300.24 x 150.12 um, 45,072 um2 (release 43,784)
+utilization         51.1% at the start (run r19)
+=================== ==============================================
+
+The die is 1.5% wider and 1.5% higher than the release's, and 2.9% larger.
+The floorplan check holds both outlines.
+
+Floorplan
+---------
+
+Regions, mirrored macro pairs, channels, pin sides and pin order are the
+release's, placed by the same scripts from the new outline. The macros keep
+their rows and channels, and the west rows still end at 92.1 um (north) and
+114.8 um (south). The floorplan check passes on the derivative's placed
+database with 143 checks (run r19).
+
+Verification
+------------
+
+The derivative's bench is the patched bench of release 1.1 with
+d16/bench.patch, which the build applies to its own copy. Its top
+instantiates melkweg_wc_d16, and NUM_DRIVES is 16 in the bench and in the
+reference model. The released cases still follow the drive count that the
+MEMBER registers give, so they run as before. The bench keeps its twelve
+runs, and seven of them carry cases that only 16 drives reach.
+
+============= ===============================================================
+run           16-drive case
+============= ===============================================================
+workload      RAID-10 over all 16 drives (8 pairs), every drive takes
+              commands
+mapping       RAID-1E over 16 members, one line on each pair and stripes with
+              the top bits set (the mapper's modulo at 16), FLUSH, both copies
+              checked, 16 read misses
+drive_reset   the whole run on drives 12 to 15, and each of them reset while
+              its destages and reads wait
+core_reset    RAID-10 over 16 drives with drives 8 to 15 full, 64 held reads
+              a pair, so that all 256 rows of the second queue macro are
+              written, and DRIVE_DEPTH[8] to [15] read at 32
+lite          MEMBER, DRIVE_DEPTH and DRIVE_COMMANDS hold exactly 16 words,
+              word 16 answers SLVERR
+zero_counters drives 12 to 15 on two pairs under random traffic,
+              DRIVE_COMMANDS[0] to [15] read and zeroed, four commands to
+              drives 12 to 15 around the zero edge
+random 2      random traffic on a 16-member RAID-1E array (RAID-10 traffic
+              over 16 drives runs in zero_counters and resets)
+============= ===============================================================
+
+All twelve runs pass on the derivative's RTL, and run workload gives the
+release's figures (2.0 cycles a lookup, 4,096 cycles a line, admit in 5
+cycles, fabric 2 cycles). ``make d16-bench-twelve`` runs the bench on the
+derivative's RTL at NUM_DRIVES 12, where the seven runs above fail and the
+other five pass. On the 12-drive design each of those runs stops at its first
+16-drive step, so the later steps of a run (for example the DRIVE_COMMANDS[12]
+to [15] reads of run zero_counters) are not shown to fail on their own.
+
 Verification
 ============
 

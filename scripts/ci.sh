@@ -42,10 +42,10 @@ echo "== signoff sources of the ECO: log in build/ci/signoff-eco-sources.log"
 signoff run $eco_config -j $bench_cores --only design,bench,mutants --out build/signoff-ci-eco > build/ci/signoff-eco-sources.log 2>&1 &
 eco_sources=$!
 
-# the 16-drive derivative: lock, design and bench on its own RTL and bench copies
+# the 16-drive derivative: lock, design, bench, coverage and mutants on its own RTL and bench copies
 step d16-sources make d16-bench
 echo "== signoff sources of the derivative: log in build/ci/signoff-d16-sources.log"
-signoff run $d16_config -j $bench_cores --only lock,design,bench --out build/signoff-ci-d16 > build/ci/signoff-d16-sources.log 2>&1 &
+signoff run $d16_config -j $bench_cores --only lock,design,bench,coverage,mutants --out build/signoff-ci-d16 > build/ci/signoff-d16-sources.log 2>&1 &
 d16_sources=$!
 
 step four-state bash scripts/four_state.sh
