@@ -500,3 +500,33 @@ placement, showed why the models are written without boundary conditions.
 With the functional constraints' 4 fF output load kept, every clock-to-output
 arc was 12 to 15 ps late at SS, because the parent counts its load again.
 With lite_clk kept as a generated clock, the AXI4-Lite pins got no arc at all.
+
+Derivative at 16 drives
+=======================
+
+melkweg_wc_d16 is the same engine tracking all 16 drives, delivered as a
+second hard block so that a chip can hold either or both. Its cell name is
+melkweg_wc_d16 in every view, and its ports, pin sides, pin order by edge,
+clocks, budgets, resets, scan ports and firmware rules are those of
+melkweg_wc. MEMBER, DRIVE_COMMANDS and DRIVE_DEPTH hold 16 words each, and
+member counts up to 16 are valid. It is not signed off yet (run r19 missed
+the slew limit on five pins), so its views serve floorplanning and
+integration trials only.
+
+=================== ===================================================
+item                melkweg_wc_d16 (run r19)
+=================== ===================================================
+die                 300.24 x 150.12 um (45,072 um2), core 298.08 x
+                    147.96 um
+cells               57,854 standard cells without taps and fill, 16
+                    macros
+pin positions       the release's rules on the larger outline, so pins
+                    move with the edges (melkweg_wc_d16_pins.txt)
+IR drop             1.17% per rail at 91.8 mW
+=================== ===================================================
+
+``make d16-signoff`` writes its views into build/melkweg_wc_d16/views with
+the file names of section Views, melkweg_wc_d16 in place of melkweg_wc,
+each timing model in a session of its own corner. The model check passed on
+them in run r19 (setup +2.97 ps, hold +1.94 ps at FF and +4.41 ps at SS on
+the delivered netlist, SPEF and SDC).

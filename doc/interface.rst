@@ -11,6 +11,8 @@ resource. The behaviour behind it is given in the melkweg_wc Specification.
 
 The top module is ``melkweg_wc`` with one parameter, NUM_DRIVES (8 to 24,
 default 12). Drive numbers are 5 bits wide and must lie below NUM_DRIVES.
+The derivative ``melkweg_wc_d16`` is the same module, with the counter-zero
+change, at NUM_DRIVES 16, and everything below holds for it with that value.
 
 Ports
 =====

@@ -890,7 +890,41 @@ Regions, mirrored macro pairs, channels, pin sides and pin order are the
 release's, placed by the same scripts from the new outline. The macros keep
 their rows and channels, and the west rows still end at 92.1 um (north) and
 114.8 um (south). The floorplan check passes on the derivative's placed
-database with 143 checks (run r19).
+database with 143 checks and on its final database with 144 (run r19).
+
+The per-drive registers are placed with their readers. DRIVE_COMMANDS[12]
+to [15] sit with [0] to [11] and the rest of lite_regs under the north pins,
+and the last positions with the balancer in the middle. The depths and free
+maps sit in the north middle, between the lookup pipeline and the balancer
+that read them, about 100 um west of the queue macros, as in the release.
+The queue macro address keeps more than 400 ps of slack there, so nothing
+pulls them east.
+
+Timing
+------
+
+The derivative closes with the release's constraints and flow. Its worst
+paths at placement are the read balancer's distance compare and the
+mapper's modulo (about -160 ps with ideal clocks and no repair, against -269
+ps in the release). After the clock tree and repair the block is at -29.9 ps,
+2.7% of the period. Each drive-indexed select gives up 20 to 40 ps against
+the release at that stage, and none fails after routing.
+
+============================================ ============ ============
+worst path through                           placed (ps)  final (ps)
+============================================ ============ ============
+read balancer depth and distance compare     -1.8         +21.9
+queue room and blocked into the W-stage slot +79.4        +102.4
+DRIVE_COMMANDS select                        +48.5        +151.6
+queue macro address                          +361.6       +423.7
+stripe mapper modulo                         -17.8        +3.3
+============================================ ============ ============
+
+Placed figures are after the tree and repair on placement parasitics, final
+figures on the extracted block (run r19, scripts/select_paths.tcl). The
+sign-off's worst setup path is the core reset into the free maps, which grew
+from 384 to 512 flops (+2.97 ps). The port-clock stage holds the core_clk
+port registers within 33.3 ps of their mean arrival (55.6 ps allowed).
 
 Verification
 ------------

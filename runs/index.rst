@@ -222,3 +222,15 @@ every figure rests on the typical-only SRAM views derated by 10%, so they are es
      - 0 (router and deck)
      - 63,239 with taps (341 added, 242 removed)
      - 7,345 (signed)
+   * - r19_d16_first_pass
+     - 7bb4f2c with eco/zero_counters_rtl.patch at NUM_DRIVES 16, top melkweg_wc_d16 (commit ed3727d)
+     - 16
+     - the derivative's first full pass: synthesis to GDS, views, whole sign-off SIGNOFF FAIL on slew
+       (5 pins at SS) and the missing record row, every own script passed
+     - -160.3 (placed), -29.9 (tree), -28.8 (global route), +2.97 (signed)
+     - -15.1 (placed), 0 (signed)
+     - +1.94 (signed, FF)
+     - 0
+     - 0 (router and deck)
+     - 66,138 with taps (57,854 without)
+     - 7,850 (signed)

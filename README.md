@@ -5,7 +5,9 @@ melkweg_wc is the mirrored write-cache engine of a RAID-on-chip controller. It k
 against it one lookup every two cycles, destages dirty lines to both members of a RAID-10 or RAID-1E
 mirror, picks the copy for each read miss, and carries the 576-bit host fabric bus across the block in
 exactly two fabric cycles. It tracks 12 drives (NUM_DRIVES) and is one flat ASAP7 block with 16 SRAM
-macros, built from RVT and LVT cells only (no SLVT), for 900 MHz at SS (0.63 V, 100 C).
+macros, built from RVT and LVT cells only (no SLVT), for 900 MHz at SS (0.63 V, 100 C). A derivative that
+tracks all 16 drives, melkweg_wc_d16, is built from the same sources and is not signed off yet (section
+Derivative below).
 
 ![layout of the routed block, drawn by scripts/layout_picture.py](runs/layout.png)
 
@@ -140,6 +142,33 @@ What is open in release 1.1, none of which fails a target:
   (hold 3.2 to 10.1 ps before wires), but the routing of their nets ended with four shorts against
   neighbouring wires, so the step is not yet proven.
 
+## Derivative melkweg_wc_d16 (16 drives, not signed off)
+
+melkweg_wc_d16 tracks all 16 of the controller's drives, so that an array can span every drive. It is a
+second block built by `make` from the same sources: rtl/ with release 1.1's counter-zero change applied to
+a copy, at NUM_DRIVES 16, with the top renamed so that a chip can hold both blocks, through the release's
+flow scripts into `build/melkweg_wc_d16/` (d16/d16.mk). Clocks, ports, budgets, memories and bench figures
+are the release's. Its bench is the patched bench with d16/bench.patch, which adds 16-drive cases to seven
+of the twelve runs; `make d16-bench-twelve` shows those seven failing on its RTL at 12 drives.
+
+![layout of the derivative, drawn by scripts/layout_picture.py](runs/layout_d16.png)
+
+Its first full pass (run r19, [runs/r19_d16_first_pass.rst](runs/r19_d16_first_pass.rst), key lines in
+[runs/signoff_r19.txt](runs/signoff_r19.txt)) ended with SIGNOFF FAIL on two items, both listed in
+signoff/pending: slew over 320 ps on 5 pins at SS (worst 402.9 ps) and on the core reset synchronizer at TT
+and FF (up to 322.6 ps), and no record row yet. Every project script passed on its final database.
+
+| figure (run r19) | derivative | target |
+|---|---|---|
+| outline | 300.24 x 150.12 um die (45,072 um2), 298.08 x 147.96 um core, 548 rows, 51.1% at the start | 2:1 at 52% |
+| setup at SS / hold at FF and SS | +2.97 ps / +1.94 and +4.41 ps, both modes | >= 0 |
+| port skew core_clk / fab_clk | 33.3 / 46.6 ps | 55.6 / 62.5 ps |
+| IR drop, power | 1.17% VDD, 1.17% VSS at 91.81 mW | <= 2.5% |
+| cells | 42,142 synthesized, 57,854 placed without taps (96.0% RVT, 0 SLVT) | about 60,000 planned |
+| bench figures | lookup 2.0 cycles, destage 4,096, admit 5, fabric 2 | 2, 4,096, 6, exactly 2 |
+| slew | 5 pins over at SS (402.9 ps) | <= 320 ps |
+| scan | 16 chains, 8,378 flops flushed, the zero-counters flops on a chain | 16 chains |
+
 ## Documents
 
 | document | content |
@@ -174,11 +203,13 @@ view under `build/`.
 
 | command | what it does | time on 8 threads |
 |---|---|---|
-| `make ci` | the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the same design, bench and mutants checks of the zero-counters ECO configuration on the patched RTL and bench, the four-state run on both RTLs, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check | about 20 min |
+| `make ci` | the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the same design, bench and mutants checks of the zero-counters ECO configuration on the patched RTL and bench, lock, design, bench, coverage and mutants of the derivative, the four-state run on all three RTLs, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check | about 20 min |
 | `make gds` | synthesis, floorplan, placement, clock tree, global and detailed routing, the ECO stage on extracted parasitics, final database and GDS under `build/melkweg_wc/` | 96 min in r18 |
 | `make eco-zero-counters` | the zero-counters ECO on the release's final database (eco/zero_counters.mk): patched RTL and bench copies, synthesis, cones, placement, routing, extraction, repair, fill and GDS under `build/melkweg_wc_zero_counters/` | 55 min more in r18 |
 | `make views` | the hand-off views from the ECO's final database into `build/melkweg_wc_zero_counters/views/`, and the check of the timing models against the block | 11 min more in r18 |
 | `make signoff` | `make gds`, the ECO and `make views`, then the whole `signoff run` of both configurations (`SIGNOFF_FLAGS`, by default `-j CORES`; a release adds `--release`), and on each final database the Vt report, the floorplan check, the four-state run, the chain flush and the pass-through check | 65 min more in r18 (227 min in all) |
+| `make d16-gds`, `make d16-signoff` | the derivative melkweg_wc_d16 to GDS under `build/melkweg_wc_d16/`, then its views, model check, `signoff run signoff/melkweg_wc_d16.toml` and the project's scripts on its databases (`make signoff` does not run it) | 116 min to GDS and 45 of sign-off in r19 |
+| `make d16-bench-twelve` | the derivative's bench on its RTL at 12 drives, which passes when exactly the seven runs with 16-drive cases fail | about 2 min |
 | `make model` | both Murphi models and their seeded counterexample runs (not in CI) | about 5 min |
 
 `build/` is a work folder and is never committed. Every result is rebuilt from the committed files, and a
