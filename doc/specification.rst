@@ -903,7 +903,7 @@ pulls them east.
 Timing
 ------
 
-The derivative closes with the release's constraints and flow. Its worst
+The derivative meets setup and hold with the release's constraints and flow. Its worst
 paths at placement are the read balancer's distance compare and the
 mapper's modulo (about -160 ps with ideal clocks and no repair, against -269
 ps in the release). After the clock tree and repair the block is at -29.9 ps,
