@@ -203,7 +203,7 @@ view under `build/`.
 
 | command | what it does | time on 8 threads |
 |---|---|---|
-| `make ci` | the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the same design, bench and mutants checks of the zero-counters ECO configuration on the patched RTL and bench, lock, design, bench, coverage and mutants of the derivative, the four-state run on all three RTLs, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check | about 20 min |
+| `make ci` | the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the same design, bench and mutants checks of the zero-counters ECO configuration on the patched RTL and bench, lock, design, bench, coverage and mutants of the derivative, the four-state run on all three RTLs, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check | about 20 min (13 min on 15 cores at commit c0846f3, derivative included) |
 | `make gds` | synthesis, floorplan, placement, clock tree, global and detailed routing, the ECO stage on extracted parasitics, final database and GDS under `build/melkweg_wc/` | 96 min in r18 |
 | `make eco-zero-counters` | the zero-counters ECO on the release's final database (eco/zero_counters.mk): patched RTL and bench copies, synthesis, cones, placement, routing, extraction, repair, fill and GDS under `build/melkweg_wc_zero_counters/` | 55 min more in r18 |
 | `make views` | the hand-off views from the ECO's final database into `build/melkweg_wc_zero_counters/views/`, and the check of the timing models against the block | 11 min more in r18 |
