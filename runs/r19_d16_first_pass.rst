@@ -183,7 +183,10 @@ database: Vt report, floorplan check (144 checks; 143 on the placed database), f
 flush (16 chains, 8,378 flops, the zero-counters flops on chain 5), pass-through (576 bits) and the
 model check of the views (setup +2.97 ps, hold +1.94 ps FF and +4.41 ps SS on the delivered views).
 ``make d16-signoff`` stopped at the sign-off's FAIL, so those scripts were run by hand with its
-commands.
+commands. Once both misses stood in signoff/pending, ``make d16-signoff CORES=12`` was run again on the
+same database (commit 6e1514e, 07:21 to 08:01): the views and the model check again, then SIGNOFF OPEN
+with 27 passed and electrical and record open, the same figures line, and every project script passed
+inside make.
 
 Misses and what follows
 -----------------------
