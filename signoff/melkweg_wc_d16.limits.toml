@@ -112,3 +112,10 @@ max = 6
 figure = "bench_fabric_latency"
 min = 2
 max = 2
+
+# outline fixed at the derivative's first full pass: 2:1 die of 300.24 x 150.12 um around a
+# 298.08 x 147.96 um core (548 rows), from the synthesized area after the scan swap at 52%
+# starting utilization, by the release's rule
+[[goal]]
+figure = "die_area_um2"
+max = 45073
