@@ -20,7 +20,7 @@ export TERM ?= dumb
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all setup synth floorplan global-place place cts port-clocks global-route route eco final gds views model signoff ci ci-flow \
+.PHONY: all setup synth floorplan global-place place cts port-clocks global-route route eco repair final gds views model signoff signoff-release ci ci-flow \
   floorplan-check chain-flush passthrough-check vt-report clean FORCE
 
 OPENROAD = openroad -exit -no_init
@@ -132,7 +132,7 @@ $(BUILD)/routed.odb: $(BUILD)/routed.hash
 # timing repair on extracted parasitics, with only the changed nets routed again
 eco: $(BUILD)/eco.odb
 
-$(BUILD)/eco.hash: $(BUILD)/routed.odb flow/config.tcl flow/load.tcl flow/timing.tcl flow/extract.tcl flow/eco.tcl \
+$(BUILD)/eco.hash: $(BUILD)/routed.odb flow/closure.tcl flow/config.tcl flow/load.tcl flow/timing.tcl flow/extract.tcl flow/eco.tcl \
   $(SDC_FUNC) FORCE
 	$(hash_inputs)
 
@@ -140,10 +140,25 @@ $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 
+$(BUILD)/routed.spef: $(BUILD)/eco.odb
+	test -f $@
+
+# slew and hold repair on extracted parasitics, judged one corner and one mode at a time as sign-off
+# judges, with the changed nets routed again and the Vt stage repeated (flow/repair.sh)
+repair: $(BUILD)/repair.odb
+
+$(BUILD)/repair.hash: $(BUILD)/eco.odb $(BUILD)/routed.spef flow/repair.sh flow/judge.tcl flow/repair.tcl \
+  flow/repair_route.tcl flow/extract.tcl flow/eco.tcl flow/closure.tcl eco/zero_counters_common.tcl flow/config.tcl flow/load.tcl \
+  flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
+	$(hash_inputs)
+
+$(BUILD)/repair.odb: $(BUILD)/repair.hash
+	bash flow/repair.sh
+
 # final views, parasitics and reports
 final: $(BUILD)/final.odb
 
-$(BUILD)/final.hash: $(BUILD)/eco.odb flow/config.tcl flow/load.tcl flow/timing.tcl flow/final.tcl \
+$(BUILD)/final.hash: $(BUILD)/repair.odb flow/config.tcl flow/load.tcl flow/timing.tcl flow/final.tcl \
   flow/reports.tcl $(SDC_FUNC) FORCE
 	$(hash_inputs)
 
@@ -191,12 +206,18 @@ views: $(ECO_BUILD)/final.gds
 	  $(PLATFORM)/lef/asap7sc7p5t_*.lef $(PLATFORM)/lib/asap7sc7p5t_*_TT_*.lib | tee $(VIEWS)/$(DESIGN)_vt.txt
 	VIEWS=$(VIEWS) WORK=$(ECO_BUILD)/model_check tclsh scripts/model_check.tcl | tee $(ECO_BUILD)/reports/model_check.txt
 
-# the whole block to GDS, then sign-off and the project's own checks; a release run adds
-# SIGNOFF_FLAGS="-j 12 --release" (the release bars). The sign-off command refuses --record with
-# --release, since a release compares its figures with the record: record in a run of its own.
+# Both blocks to GDS, side by side (two make jobs, each flow at its pinned thread count), then the
+# sign-off of all three configurations (release, counter-zero ECO, 16-drive derivative) and the
+# project's own checks on each delivered database. A release run adds SIGNOFF_FLAGS="-j 8 --release"
+# (the release bars). The sign-off command refuses --record with --release, since a release compares
+# its figures with the record: record in a run of its own.
 SIGNOFF_FLAGS ?= -j $(CORES)
 
-signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds views
+signoff: build/platform.done
+	$(MAKE) -j 2 signoff-release d16-signoff
+
+# release 1.1: the release block and its counter-zero ECO
+signoff-release: $(BUILD)/final.gds $(ECO_BUILD)/final.gds views
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	tclsh scripts/vt_report.tcl $(BUILD)/synth.v $(BUILD)/final.def $(BUILD)/final.gds
 	DB=$(BUILD)/final.odb FLOORPLAN_DB=$(BUILD)/floorplan.odb $(OPENROAD) scripts/floorplan_check.tcl

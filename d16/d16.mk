@@ -9,7 +9,7 @@ D16_RTL_FILES := $(D16_BUILD)/rtl/melkweg_wc_pkg.sv \
 D16_MAKE = $(MAKE) DESIGN=$(D16) BUILD=$(D16_BUILD) RTL_FILES="$(D16_RTL_FILES)"
 
 .PHONY: d16-rtl d16-bench d16-synth d16-floorplan d16-global-place d16-place d16-cts d16-port-clocks \
-  d16-global-route d16-route d16-eco d16-final d16-gds d16-views d16-signoff d16-floorplan-check
+  d16-global-route d16-route d16-eco d16-repair d16-final d16-gds d16-views d16-signoff d16-floorplan-check
 
 # the released function at 16 drives: the release's rtl with the counter-zero change, and the top
 # renamed so that a chip can hold both blocks
@@ -72,6 +72,9 @@ d16-route: $(D16_BUILD)/rtl.done
 d16-eco: $(D16_BUILD)/rtl.done
 	$(D16_MAKE) eco
 
+d16-repair: $(D16_BUILD)/rtl.done
+	$(D16_MAKE) repair
+
 d16-final: $(D16_BUILD)/rtl.done
 	$(D16_MAKE) final
 
@@ -102,8 +105,8 @@ d16-views: d16-gds
 	DESIGN=$(D16) VIEWS=$(D16_VIEWS) WORK=$(D16_BUILD)/model_check tclsh scripts/model_check.tcl \
 	  | tee $(D16_BUILD)/reports/model_check.txt
 
-# sign-off of the derivative and the project's own checks on its databases. Release 1.1's `make signoff`
-# does not run it, since the derivative is not signed off yet.
+# sign-off of the derivative and the project's own checks on its databases; `make signoff` runs it
+# beside the release's
 d16-signoff: d16-views d16-bench
 	signoff run signoff/$(D16).toml $(SIGNOFF_FLAGS)
 	DESIGN=$(D16) tclsh scripts/vt_report.tcl $(D16_BUILD)/synth.v $(D16_BUILD)/final.def $(D16_BUILD)/final.gds

@@ -1,16 +1,23 @@
 source flow/config.tcl
-set input_db $results/routed.odb
+source flow/closure.tcl
+# the routed database and its parasitics, or those of the repair stage (flow/repair.sh)
+set input_db [expr {[info exists ::env(DB)] ? $::env(DB) : "$results/routed.odb"}]
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$results/routed.spef"}]
+set output_db [expr {[info exists ::env(OUT)] ? $::env(OUT) : "$results/eco.odb"}]
 source flow/load.tcl
-set ::clock_tree_built 1
-source flow/timing.tcl
 
 set block [ord::get_db_block]
 
 # timing on the parasitics that flow/extract.tcl wrote in a session of its own: extraction here would
-# drop the router's patches from the database that this stage writes (run r11, about 30,000 markers)
+# drop the router's patches from the database that this stage writes (run r11, about 30,000 markers).
+# They are read before the constraints, whose port budgets take their reference pins from the clock
+# arrivals at the time they are read: read after, the reference pins came from arrivals without wires,
+# and the stage read a hold miss of -1.8 ps on the derivative that sign-off read at +1.94 ps (run r20).
 foreach corner $corners {
-  read_spef -corner $corner $results/routed.spef
+  read_spef -corner $corner $spef
 }
+set ::clock_tree_built 1
+source flow/timing.tcl
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
@@ -27,7 +34,7 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-M7 0.15
 global_route -congestion_iterations 50
 foreach corner $corners {
-  read_spef -corner $corner $results/routed.spef
+  read_spef -corner $corner $spef
 }
 
 proc lvt_twin {inst} {
@@ -81,10 +88,11 @@ puts [format "eco: %d of %d LVT cells back to RVT (%d flops and clock buffers am
   $recovered [expr {[llength $lvt_first] + [llength $lvt_rest]}] [llength $lvt_first] \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# setup: each round swaps every RVT cell on the worst path of each failing endpoint
+# setup: each round swaps every RVT cell on the worst path of each endpoint under the block's target
 set swapped 0
+set setup_target [dict get $closure eco_setup_target]
 for {set round 0} {$round < 20} {incr round} {
-  set ends [find_timing_paths -path_delay max -slack_max 2.0 -group_path_count 1000 -endpoint_path_count 1]
+  set ends [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 1000 -endpoint_path_count 1]
   if {[llength $ends] == 0} {
     break
   }
@@ -148,4 +156,4 @@ filler_placement $fillers
 global_connect
 check_placement
 
-write_db $results/eco.odb
+write_db $output_db

@@ -1,5 +1,5 @@
 source flow/config.tcl
-set input_db $results/eco.odb
+set input_db $results/repair.odb
 source flow/load.tcl
 
 # views of the routed block, written before extraction, which drops the router's patches
