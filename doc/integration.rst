@@ -509,24 +509,36 @@ second hard block so that a chip can hold either or both. Its cell name is
 melkweg_wc_d16 in every view, and its ports, pin sides, pin order by edge,
 clocks, budgets, resets, scan ports and firmware rules are those of
 melkweg_wc. MEMBER, DRIVE_COMMANDS and DRIVE_DEPTH hold 16 words each, and
-member counts up to 16 are valid. It is not signed off yet (run r19 missed
-the slew limit on five pins), so its views serve floorplanning and
-integration trials only.
+member counts up to 16 are valid. It is signed off (run r20, SIGNOFF PASS);
+the release run that delivers it beside melkweg_wc from one commit is still
+to be made.
 
 =================== ===================================================
-item                melkweg_wc_d16 (run r19)
+item                melkweg_wc_d16 (run r20)
 =================== ===================================================
 die                 300.24 x 150.12 um (45,072 um2), core 298.08 x
-                    147.96 um
-cells               57,854 standard cells without taps and fill, 16
+                    147.96 um; melkweg_wc 295.92 x 147.96 um
+cells               57,875 standard cells without taps and fill, 16
                     macros
-pin positions       the release's rules on the larger outline, so pins
-                    move with the edges (melkweg_wc_d16_pins.txt)
+pin positions       the same 2,155 signal ports on the same sides and
+                    layers, in the same order; along their edges they
+                    move by 1.056 um (west), 1.056 to 1.152 um (east),
+                    2.160 um (north), 1.872 to 2.400 um (south); 25 VDD
+                    and 25 VSS straps on M9 at 12 um from the same start
+                    (melkweg_wc: 24 and 25), scripts/pin_compare.py
+ports, clocks       those of melkweg_wc: the same budgets, resets, scan
+                    ports and port-register skew rule (core_clk 33.5 of
+                    55.6 ps at SS)
 IR drop             1.17% per rail at 91.8 mW
 =================== ===================================================
+
+A chip that holds both blocks places two cells, melkweg_wc and
+melkweg_wc_d16, each with its own LEF, Liberty, GDS, netlist, SPEF and SDC;
+the model check holds the top name in each of the derivative's views. Whether
+the two GDS files share any other cell name was not checked.
 
 ``make d16-signoff`` writes its views into build/melkweg_wc_d16/views with
 the file names of section Views, melkweg_wc_d16 in place of melkweg_wc,
 each timing model in a session of its own corner. The model check passed on
-them in run r19 (setup +2.97 ps, hold +1.94 ps at FF and +4.41 ps at SS on
-the delivered netlist, SPEF and SDC).
+them in run r20 (make d16-signoff): setup +8.66 ps, hold +5.60 ps at FF and
++12.36 ps at SS on the delivered netlist, SPEF and SDC.

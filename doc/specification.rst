@@ -966,6 +966,26 @@ other five pass. On the 12-drive design each of those runs stops at its first
 16-drive step, so the later steps of a run (for example the DRIVE_COMMANDS[12]
 to [15] reads of run zero_counters) are not shown to fail on their own.
 
+The mutant check of the derivative catches 29 of 30 and 19 of 20 (run r19).
+Mutant 24 of the standard draw survives, as mutant 22 does in the release,
+and it changes no value that the design uses. It forces bit 4 of one
+multiplexer in the drive queues' lowest-free-slot search, the one that passes
+the result of slots 21 to 31 on when slot 20 is busy, in one drive's search
+(the mutant check's netlist: the select is bit 20 of the map searched, the
+other input the search over slots 21 to 31). That result already has bit 4 set whenever one of slots 21
+to 31 is free, since those numbers are 16 or more; it is 0 only when all of
+them are busy. With bit 4 forced, 0 becomes 16, and the search over slots 19
+to 0 below replaces it as soon as one of those is free. The choice therefore
+changes only when all 32 slots of the drive are busy. In that state the
+drive's depth is 32 and it has no room (section Read balancer: room needs a
+free slot; the RTL reads depth bit 5), so no allocation takes the chosen
+slot, and the next change of the map is a release, at whose edge the choice is computed again from the map
+with the freed slot. This is reasoning from the RTL, not a proof: it rests on
+the invariant that the depth counts the busy slots, which holds while every
+allocation takes a free slot, the property that the lookup pipeline's room
+check (with the pending allocation counted) gives reads and the room bit gives
+destages. No bench case can kill the mutant while that invariant holds.
+
 Verification
 ============
 

@@ -234,3 +234,15 @@ every figure rests on the typical-only SRAM views derated by 10%, so they are es
      - 0 (router and deck)
      - 66,138 with taps (57,854 without)
      - 7,850 (signed)
+   * - r20_d16_closure
+     - 7bb4f2c with eco/zero_counters_rtl.patch at NUM_DRIVES 16, top melkweg_wc_d16 (commit 374c988)
+     - 16
+     - repair stage on r19's routed database (tie cells, a scan-stitch buffer, hold buffers, held and
+       plain route, Vt stage again), whole sign-off SIGNOFF PASS with --record, every own script passed
+     - +8.7 (repair stage), +8.66 (signed)
+     - 0 (signed)
+     - +5.60 (signed, FF)
+     - 0
+     - 0 (router and deck)
+     - 57,875 without taps (21 added)
+     - 7,851 (signed)

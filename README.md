@@ -6,8 +6,8 @@ against it one lookup every two cycles, destages dirty lines to both members of 
 mirror, picks the copy for each read miss, and carries the 576-bit host fabric bus across the block in
 exactly two fabric cycles. It tracks 12 drives (NUM_DRIVES) and is one flat ASAP7 block with 16 SRAM
 macros, built from RVT and LVT cells only (no SLVT), for 900 MHz at SS (0.63 V, 100 C). A derivative that
-tracks all 16 drives, melkweg_wc_d16, is built from the same sources and is not signed off yet (section
-Derivative below).
+tracks all 16 drives, melkweg_wc_d16, is built from the same sources and signed off (run r20, section
+Release 1.2 below); the release run that delivers both from one commit is still to be made.
 
 ![layout of the routed block, drawn by scripts/layout_picture.py](runs/layout.png)
 
@@ -142,7 +142,30 @@ What is open in release 1.1, none of which fails a target:
   (hold 3.2 to 10.1 ps before wires), but the routing of their nets ended with four shorts against
   neighbouring wires, so the step is not yet proven.
 
-## Derivative melkweg_wc_d16 (16 drives, not signed off)
+## Release 1.2 (in progress): melkweg_wc_d16 signed off, release run not made
+
+Release 1.2 is to deliver release 1.1 and the 16-drive derivative melkweg_wc_d16 from one commit, signed by
+one `make signoff`, which now runs both blocks' flows side by side (`make -j 2`) and signs all three
+configurations. State at commit 374c988 and its records:
+
+- **melkweg_wc_d16: SIGNOFF PASS** (run r20, [runs/r20_d16_closure.rst](runs/r20_d16_closure.rst), key lines in
+  [runs/signoff_r20.txt](runs/signoff_r20.txt)), 28 passed, its row in runs/signoff.csv (--record), no pending
+  row. Signed from `make d16-signoff` on a database rebuilt by make from r19's routed stage, not from a clean
+  checkout with the release bars.
+- **Release 1.1 rebuilt** from a clean clone of commit 6a481ef (before the flow change), one `make signoff
+  CORES=12 SIGNOFF_FLAGS="-j 8 --release"` beside the lock, 243 minutes: SIGNOFF PASS for both configurations,
+  the lock item judged, and the release's and the ECO's final DEF byte-equal to run r18's.
+- **Open:** commit 374c988 changes the Vt stage (the parasitics are read before the constraints) and adds the
+  repair stage, which release 1.1 reads too. On the release's routed database the corrected Vt stage swaps 1,052
+  cells to LVT instead of 1,121 (setup +4.2 instead of +3.8 ps at that stage), so release 1.1's database and
+  figures will move and must be re-signed and explained. The release run of both blocks from one clean clone
+  (timed: the release part took 243 minutes beside the derivative's work, the derivative's flow 116 minutes to
+  GDS in r19 plus 47 for the repair stage and 64 for its views and sign-off) has not been made.
+- Open from r20: the derivative's DRC drew 214 of 496 windows (default draw and seeds 1 to 3), short of two
+  thirds; mutant 24 survives, with the reasoning in the specification (section Derivative at 16 drives,
+  Verification) and no case that kills it.
+
+## Derivative melkweg_wc_d16 (16 drives)
 
 melkweg_wc_d16 tracks all 16 of the controller's drives, so that an array can span every drive. It is a
 second block built by `make` from the same sources: rtl/ with release 1.1's counter-zero change applied to
@@ -153,21 +176,26 @@ of the twelve runs; `make d16-bench-twelve` shows those seven failing on its RTL
 
 ![layout of the derivative, drawn by scripts/layout_picture.py](runs/layout_d16.png)
 
-Its first full pass (run r19, [runs/r19_d16_first_pass.rst](runs/r19_d16_first_pass.rst), key lines in
-[runs/signoff_r19.txt](runs/signoff_r19.txt)) ended with SIGNOFF FAIL on two items, both listed in
-signoff/pending: slew over 320 ps on 5 pins at SS (worst 402.9 ps) and on the core reset synchronizer at TT
-and FF (up to 322.6 ps), and no record row yet. Every project script passed on its final database.
+The picture is run r19's database; r20 added 21 cells to it. Its first full pass (run r19,
+[runs/r19_d16_first_pass.rst](runs/r19_d16_first_pass.rst)) failed on slew (a scan stitch across the macro
+channel at a weak flop output, 402.9 ps, and a tie cell shared by four reset synchronizers and ten ports) and
+had no record row. Run r20 closed it with the flow's repair stage: a tie cell for each far load, a buffer
+beside the stitch's driver, delay buffers on six SI pins, the changed nets routed with the rest held, the Vt
+stage again to +8 ps; and traced the flow's hold misreading (-1.8 against +1.94 ps) to the Vt stage reading
+its constraints before its parasitics.
 
-| figure (run r19) | derivative | target |
+| figure | derivative (run r20) | target |
 |---|---|---|
-| outline | 300.24 x 150.12 um die (45,072 um2), 298.08 x 147.96 um core, 548 rows, 51.1% at the start | 2:1 at 52% |
-| setup at SS / hold at FF and SS | +2.97 ps / +1.94 and +4.41 ps, both modes | >= 0 |
-| port skew core_clk / fab_clk | 33.3 / 46.6 ps | 55.6 / 62.5 ps |
+| outline | 300.24 x 150.12 um die (45,072 um2), 298.08 x 147.96 um core, 548 rows, 51.1% at the start | 2:1 at 52%; die_area_um2 goal at most 45,073 |
+| setup at SS / hold at FF and SS | +8.66 ps / +5.60 and +12.36 ps, both modes | >= 0 |
+| slew | worst 308.1 ps at SS, 0 pins over | <= 320 ps |
+| port skew core_clk / fab_clk | 33.5 / 46.6 ps | 55.6 / 62.5 ps |
 | IR drop, power | 1.17% VDD, 1.17% VSS at 91.81 mW | <= 2.5% |
-| cells | 42,142 synthesized, 57,854 placed without taps (96.0% RVT, 0 SLVT) | about 60,000 planned |
+| cells | 42,126 synthesized, 57,875 placed without taps (96.7% RVT, 1,914 LVT, 0 SLVT) | about 60,000 planned |
 | bench figures | lookup 2.0 cycles, destage 4,096, admit 5, fabric 2 | 2, 4,096, 6, exactly 2 |
-| slew | 5 pins over at SS (402.9 ps) | <= 320 ps |
-| scan | 16 chains, 8,378 flops flushed, the zero-counters flops on a chain | 16 chains |
+| bench, coverage, mutants | 12 of 12, 99.8% lines, 99.2% branches, 29 of 30 and 19 of 20 | all, 90%, 85% and 70% |
+| scan | 16 chains, every flop flushed | 16 chains |
+| DRC | clean on 214 of 496 windows drawn | clean |
 
 ## Documents
 
