@@ -21,7 +21,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all setup synth floorplan global-place place cts port-clocks global-route route eco repair final gds views model signoff signoff-release ci ci-flow \
-  floorplan-check chain-flush passthrough-check vt-report clean FORCE
+  floorplan-check chain-flush passthrough-check vt-report depth-proof depth-proof-bad clean FORCE
 
 OPENROAD = openroad -exit -no_init
 TOOLS := $(shell yosys -V; openroad -version 2>/dev/null)
@@ -248,6 +248,44 @@ ci:
 # protocol models
 model:
 	$(MAKE) -C model
+
+# drive queue depth proof: k-induction for each drive, then the fill run and its cover
+FORMAL = build/formal
+DEPTH_TASKS := $(foreach drive,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,drive_$(drive)) fill fill_cover
+
+# Each task is run by a sby call of its own, because sby -j stalls once one of its tasks ends in
+# FAIL. The loop stops at the first task whose status is not $(2), or that fails on a property
+# other than $(3) when one is given.
+depth_tasks = for task in $(1); do \
+	  sby -f -d $$task formal/drive_queues_depth.sby $$task > $$task.log 2>&1 || true; \
+	  grep -h 'summary:   \|DONE' $$task.log; \
+	  status=$$(cut -d' ' -f1 $$task/status 2>/dev/null || echo MISSING); \
+	  if [ "$$status" != $(2) ]; then echo "DEPTH PROOF: task $$task ended $$status, not $(2)"; exit 1; fi; \
+	  $(if $(3),grep -q 'failed assertion .*\.$(3) ' $$task.log || { echo "DEPTH PROOF: task $$task did not fail on $(3)"; exit 1; };) \
+	done
+
+depth-proof:
+	rm -rf $(FORMAL)/proof
+	mkdir -p $(FORMAL)/proof
+	cp -r rtl formal $(FORMAL)/proof/
+	cd $(FORMAL)/proof && $(call depth_tasks,$(DEPTH_TASKS),PASS)
+	@echo "DEPTH PROOF PASS: $(words $(DEPTH_TASKS)) tasks"
+
+# The same tasks on patched copies of the drive queues must end in FAIL. The room case needs the
+# fill run, because a drive is full only after 32 allocations and the proof tasks look 8 cycles
+# ahead.
+DEPTH_CASES := depth_skip room_ignored
+
+depth-proof-bad:
+	for case in $(DEPTH_CASES); do \
+	  rm -rf $(FORMAL)/$$case; \
+	  mkdir -p $(FORMAL)/$$case; \
+	  cp -r rtl formal $(FORMAL)/$$case/; \
+	  patch -p1 -d $(FORMAL)/$$case --no-backup-if-mismatch < tests/cases/drive_queues_$$case.patch; \
+	done
+	cd $(FORMAL)/depth_skip && $(call depth_tasks,$(filter drive_%,$(DEPTH_TASKS)),FAIL,depth_counts)
+	cd $(FORMAL)/room_ignored && $(call depth_tasks,fill,FAIL,full_no_room)
+	@echo "DEPTH PROOF BAD PASS: $(DEPTH_CASES) end in FAIL"
 
 clean:
 	rm -rf $(BUILD) $(PLATFORM) build/platform.hash build/platform.done
