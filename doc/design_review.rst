@@ -457,7 +457,10 @@ select both four mux levels deep, about 1,235 placed cells a drive, the port-reg
        shows those seven failing on its RTL at NUM_DRIVES 12 while the other five pass. The
        released bench had sized itself from the MEMBER registers, so it passed at 12 drives
        unchanged. Coverage 99.8% of lines and 99.2% of branches, mutants 29 of 30 and 19 of 20
-       on the derivative's configuration
+       on the derivative's configuration. The survivor, mutant 24, changes the slot choice only
+       when a drive has no free slot, and ``make depth-proof`` proves, under four stated
+       assumptions on the clients, that such a drive has no room (Specification, section
+       Derivative at 16 drives)
    * - D2
      - A 16-member RAID-1E array needs a member count of 16 and a 16-drive RAID-10 array 8 pairs.
        The widths serve 24 drives, but no released case configures 16 members.

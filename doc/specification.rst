@@ -980,11 +980,34 @@ changes only when all 32 slots of the drive are busy. In that state the
 drive's depth is 32 and it has no room (section Read balancer: room needs a
 free slot; the RTL reads depth bit 5), so no allocation takes the chosen
 slot, and the next change of the map is a release, at whose edge the choice is computed again from the map
-with the freed slot. This is reasoning from the RTL, not a proof: it rests on
-the invariant that the depth counts the busy slots, which holds while every
-allocation takes a free slot, the property that the lookup pipeline's room
-check (with the pending allocation counted) gives reads and the room bit gives
-destages. No bench case can kill the mutant while that invariant holds.
+with the freed slot. That argument rests on the invariant that the depth
+counts the busy slots.
+
+``make depth-proof`` proves the invariant with SymbiYosys on drive_queues at
+NUM_DRIVES 16, with the checker formal/drive_queues_depth.sv bound into the
+module. For each drive it proves by k-induction from reset, with no bound on
+the number of cycles, that the depth equals 32 minus the ones in the drive's
+free map, that an allocation applied at an edge takes a slot that is free in
+the map, and that a drive with no free slot has no room. The induction closes
+with three helper properties: the next slot is the lowest free slot whenever
+the map has one, room seen in a cycle leaves a free slot in the next, and no
+allocation is taken while one is pending. The proof rests on four assumptions
+about the clients, which are not proven. The slot phase (w_phase) is never
+high in two cycles in a row, and a read allocation comes only in a W cycle, as
+the lookup pipeline's slot_phase and d_valid give. A read allocation names a
+drive that had room in the cycle before, as the lookup pipeline's room check
+with STALL_QUEUES and the read balancer's copy choice give. A release names a
+busy slot of one of the 16 drives, as the completion unit's check of qry_free
+gives. The destage engine needs no assumption, because dsa_ready already
+requires w_phase and room. A bounded fill run reaches a drive with 32 busy
+slots under the same assumptions, so they do not exclude that state.
+``make depth-proof-bad`` runs the proof on copies patched with
+tests/cases/drive_queues_depth_skip.patch and
+tests/cases/drive_queues_room_ignored.patch, and passes only when both end in
+FAIL. The argument for mutant 24 therefore holds in every state the bench can
+reach while the clients keep these four assumptions, so no bench case can
+kill it. The step from the mutant check's netlist multiplexer to the RTL's
+lowest-free-slot search is reasoned from the netlist, not proven.
 
 Verification
 ============
