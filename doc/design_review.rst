@@ -479,8 +479,9 @@ select both four mux levels deep, about 1,235 placed cells a drive, the port-reg
        signed.
      - minor
      - An RTL change that a report shows to be needed is a reviewed patch in d16/, applied to the
-       derivative's copy, with rtl/ as released. The first pass needed none. Release 1.2 is
-       signed only with an empty pending list
+       derivative's copy, with rtl/ as released. No pass needed one. Release 1.2 is
+       signed only with an empty pending list, and run r21 signed all three configurations with
+       the release bars and no pending row
    * - D5
      - A ceiling of 120,000 cells cannot catch growth, since even 24 drives give about 70,000.
      - minor

@@ -51,9 +51,9 @@ kit ships no layout for them.
 
 The Vt report counts cells and area by Vt and by the kit's library family
 (AO, INVBUF, OA, SEQ, SIMPLE) in each of the three files, and fails on any
-SLVT cell or on an RVT share below 25%. In run r18 (release 1.1) the delivered
-netlist, the DEF and the GDS each hold 53,288 RVT cells (96.9%, 7,159 um2) and
-1,715 LVT cells (186 um2), and no SLVT cell.
+SLVT cell or on an RVT share below 25%. In run r21 (release 1.2) the delivered
+netlist, the DEF and the GDS each hold 53,359 RVT cells (97.0%, 7,166 um2) and
+1,644 LVT cells (180 um2), and no SLVT cell.
 
 Clocks
 ======
@@ -76,8 +76,8 @@ latency. No signal crosses between fab_clk and the other clocks, and the
 fabric bus needs no synchronizer at this block.
 
 The insertion delay of each clock is the shortest and the longest clock tree
-path in the timing models, from the port to the registers' clock pins (run
-r18, the ECO's final database).
+path in the timing models, from the port to the registers' clock pins (runs
+r18 and r21, the ECO's final database, the same in both).
 
 ========= ======= ================= =================
 clock     corner  shortest          longest
@@ -89,8 +89,9 @@ fab_clk   FF      157.6 ps          214.0 ps
 ========= ======= ================= =================
 
 The port budgets count from the mean arrival at the port registers, which
-sign-off measured in run r18 on the ECO's database at 398.7 ps (SS), 284.0 ps
-(TT) and 219.1 ps (FF) for core_clk and at 325.2 ps (SS) for fab_clk. Every
+sign-off measured in run r21 on the ECO's database at 398.7 ps (SS), 284.0 ps
+(TT) and 219.1 ps (FF) for core_clk and at 325.2 ps (SS) for fab_clk, as in
+run r18. Every
 port register is clocked within 50.2 ps of that mean at SS (core_clk, limit
 55.6 ps) and within 25.9 ps (fab_clk, limit 62.5 ps).
 
@@ -141,14 +142,16 @@ hold on the block's outputs with the models sees them change later than they
 do. Hold at the parent's registers behind these outputs must be signed on the
 block's netlist and SPEF, or against the earliest change in the table below.
 Times are counted from the clock edge at the port, with the port loaded by
-4 fF (run r18, the ECO's final database).
+4 fF (run r21, the ECO's final database of release 1.2). In run r18 the
+latest response output at SS changed 53.2 ps earlier; the two databases differ
+in the Vt masters of 141 cells.
 
 =========== ======== ======= ================ ================
 interface   clock    corner  earliest change  latest change
 =========== ======== ======= ================ ================
 command     core_clk SS      655.1 ps         859.5 ps
-response    core_clk SS      535.9 ps         905.6 ps
-egress      core_clk SS      528.7 ps         847.2 ps
+response    core_clk SS      541.3 ps         958.8 ps
+egress      core_clk SS      528.7 ps         855.4 ps
 completion  core_clk SS      613.3 ps         822.7 ps
 ddr         core_clk SS      518.4 ps         768.0 ps
 lite        core_clk SS      344.1 ps         571.0 ps
@@ -156,9 +159,9 @@ scan        core_clk SS      509.4 ps         790.3 ps
 scan        fab_clk  SS      639.1 ps         730.7 ps
 fabric_out  fab_clk  SS      405.7 ps         553.6 ps
 command     core_clk FF      351.1 ps         453.2 ps
-response    core_clk FF      295.1 ps         483.9 ps
+response    core_clk FF      295.1 ps         504.6 ps
 egress      core_clk FF      288.5 ps         474.5 ps
-completion  core_clk FF      339.1 ps         430.2 ps
+completion  core_clk FF      339.0 ps         430.2 ps
 ddr         core_clk FF      281.3 ps         407.8 ps
 lite        core_clk FF      182.4 ps         286.5 ps
 scan        core_clk FF      270.1 ps         434.1 ps
@@ -233,7 +236,7 @@ VDD            1.17% (8.2 mV)       1.33% (9.3 mV)
 VSS            1.14% (8.0 mV)       1.36% (9.5 mV)
 ============== ==================== ==============================
 
-The figures come from sign-off's IR check in run r18, on the delivered final
+The figures come from sign-off's IR check in runs r18 and r21, on the delivered final
 database of the ECO, at 91.3 mW (TT, the functional workload). The block's drop rests on
 estimated macro powers (melkweg_wc Specification, section Power grid), so it is
 an estimate.
@@ -456,17 +459,17 @@ the tables above are printed by the check, whose report is model_check.txt in
 the reports folder of the build. It also loads the delivered netlist, SPEF
 and SDC of each mode in OpenSTA at SS and FF, and the netlist with physical
 cells and the shift SDC in OpenROAD at SS, as a parent would, and fails on a
-negative worst slack in any of them. In run r18, on the views of the ECO's
+negative worst slack in any of them. In run r21, on the views of the ECO's
 database, they read the signed figures of the block in shift mode and within
 2.1 ps of them in func mode.
 
 ======= ====== ================ =============== ====================
 mode    corner worst setup (ps) worst hold (ps) signed setup, hold
 ======= ====== ================ =============== ====================
-func    SS     +5.16            +23.16          +5.2, +23.2
-func    FF     +181.31          +3.15           +179.2, +3.2
-shift   SS     +1,096.80        +23.16          +1,096.8, +23.2
-shift   FF     +1,103.22        +3.15           +1,103.2, +3.2
+func    SS     +3.25            +23.16          +3.25, +23.16
+func    FF     +181.31          +3.15           +179.2, +3.15
+shift   SS     +1,096.80        +23.16          +1,096.8, +23.16
+shift   FF     +1,103.22        +3.15           +1,103.2, +3.15
 ======= ====== ================ =============== ====================
 
 The worst setup figure in shift mode is the recovery check of fab_rst_n. With
@@ -474,7 +477,7 @@ the shift SDC of release 1.0 (test input shift_port_case.tcl, which puts the
 case analysis back on the port) the check fails on the shift-mode hold, with
 -53.20 ps at SS and -57.27 ps at FF.
 
-On the views of run r18 (the ECO's final database, release 1.1) the models
+On the views of runs r18 and r21 (the ECO's final database, releases 1.1 and 1.2) the models
 matched the block within 0.79 ps on every sampled port (inputs exactly,
 outputs up to 0.79 ps pessimistic; 110 setup and 58 hold comparisons), and the
 check passed. Run r15's views of release 1.0.1 had matched within 0.79 ps too. On run
@@ -509,12 +512,11 @@ second hard block so that a chip can hold either or both. Its cell name is
 melkweg_wc_d16 in every view, and its ports, pin sides, pin order by edge,
 clocks, budgets, resets, scan ports and firmware rules are those of
 melkweg_wc. MEMBER, DRIVE_COMMANDS and DRIVE_DEPTH hold 16 words each, and
-member counts up to 16 are valid. It is signed off (run r20, SIGNOFF PASS);
-the release run that delivers it beside melkweg_wc from one commit is still
-to be made.
+member counts up to 16 are valid. Release 1.2 delivers it beside melkweg_wc
+from one commit, both signed off with the release bars in run r21.
 
 =================== ===================================================
-item                melkweg_wc_d16 (run r20)
+item                melkweg_wc_d16 (runs r20 and r21)
 =================== ===================================================
 die                 300.24 x 150.12 um (45,072 um2), core 298.08 x
                     147.96 um; melkweg_wc 295.92 x 147.96 um
@@ -540,5 +542,5 @@ the two GDS files share any other cell name was not checked.
 ``make d16-signoff`` writes its views into build/melkweg_wc_d16/views with
 the file names of section Views, melkweg_wc_d16 in place of melkweg_wc,
 each timing model in a session of its own corner. The model check passed on
-them in run r20 (make d16-signoff): setup +8.66 ps, hold +5.60 ps at FF and
+them in runs r20 (make d16-signoff) and r21 (make signoff): setup +8.66 ps, hold +5.60 ps at FF and
 +12.36 ps at SS on the delivered netlist, SPEF and SDC.

@@ -246,3 +246,16 @@ every figure rests on the typical-only SRAM views derated by 10%, so they are es
      - 0 (router and deck)
      - 57,875 without taps (21 added)
      - 7,851 (signed)
+   * - r21_release
+     - 7bb4f2c with eco/zero_counters_rtl.patch, and the same at NUM_DRIVES 16 (release 1.2, commit cc0df07)
+     - 12 and 16
+     - one `make signoff` from a clean checkout beside the locked limits: both blocks' flows side by side,
+       release database, ECO, derivative, views, all three sign-offs SIGNOFF PASS with the release bars,
+       lock judged, every own script passed; 264 minutes
+     - ECO +3.25 (signed), release database +4.06, derivative +8.66
+     - 0 (signed)
+     - ECO +3.15, release database +2.90, derivative +5.60 (signed, FF)
+     - 0
+     - 0 (router and deck)
+     - 55,003 and 57,875 without taps
+     - 7,345 and 7,851 (signed)
