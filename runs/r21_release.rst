@@ -197,12 +197,12 @@ DRC draws of the derivative
 ---------------------------
 
 The sign-off draws 100 of the derivative's 496 windows, weighted to those with more wires. Draws with
-seeds 4 to 11 (``signoff run signoff/melkweg_wc_d16.toml --only drc --seed N``, each with its
+seeds 4 to 15 (``signoff run signoff/melkweg_wc_d16.toml --only drc --seed N``, each with its
 own ``--out``) ran on the derivative's database in the working checkout's build folder, whose DEF is
 byte-equal to this run's, beside the run and after it: seeds 4 to 11 at two cores (seed 7 at one), 42 to
-56 minutes each (101 for seed 7), seeds 12 on at three. Every one passed, with no marker in a rule
+56 minutes each (101 for seed 7), seeds 12 to 15 at three, 31 minutes each. Every one passed, with no marker in a rule
 beyond a stock block's.
-``scripts/drc_windows.py`` over the default draw and seeds 1 to 11:
+``scripts/drc_windows.py`` over the default draw and seeds 1 to 15:
 
 .. code-block:: text
 
@@ -219,8 +219,12 @@ beyond a stock block's.
    .../s9/drc: 100 files, 100 windows, 8 new, 276 covered so far
    .../s10/drc: 100 files, 100 windows, 2 new, 278 covered so far
    .../s11/drc: 100 files, 100 windows, 5 new, 283 covered so far
+   .../s12/drc: 100 files, 100 windows, 8 new, 291 covered so far
+   .../s13/drc: 100 files, 100 windows, 3 new, 294 covered so far
+   .../s14/drc: 100 files, 100 windows, 5 new, 299 covered so far
+   .../s15/drc: 100 files, 100 windows, 7 new, 306 covered so far
    die 300.240 x 150.120 um, 31 x 16 windows of 9.685 x 9.383 um
-   covered 283 of 496 windows; in the least clear file its window held 57% of the small shapes
+   covered 306 of 496 windows; in the least clear file its window held 57% of the small shapes
 
 The FAIL line is a window file that the script could not assign to one window (it exits 1 on such a
 file); it is left out of the count, so the coverage is if anything larger. New windows came at two to eight a draw at the end, so two thirds of the die (331 windows) would take
@@ -230,22 +234,21 @@ draw unlikely, since few signal wires cross them:
 
 .. code-block:: text
 
-   not covered (column,row): 1,0 1,2 1,3 1,4 1,7 1,10 1,11 1,13 1,14 1,15 2,0 2,1 2,2 2,4 2,7 2,8 2,10
-   2,11 2,12 2,13 2,14 2,15 3,2 3,11 3,12 3,13 3,14 3,15 4,0 4,1 4,2 4,3 4,7 4,8 4,9 4,10 4,11 4,12
-   4,13 4,14 4,15 5,0 5,2 5,3 5,4 5,5 5,6 5,7 5,10 5,11 5,12 5,13 5,14 5,15 6,0 6,3 6,4 6,7 6,8 6,9
-   6,10 6,11 6,12 6,13 6,15 7,0 7,2 7,13 7,15 8,0 8,1 8,2 8,3 8,7 8,8 8,9 8,10 8,11 8,12 8,13 8,14 8,15
-   9,0 9,1 9,2 9,3 9,13 9,14 9,15 10,2 10,15 11,0 11,1 11,2 11,3 11,4 11,15 12,0 12,1 12,15 13,2 13,3
-   14,1 14,2 14,3 15,3 16,2 16,3 16,15 17,3 18,0 18,4 18,5 18,14 18,15 19,3 19,5 19,6 19,14 19,15 20,2
-   20,14 20,15 21,2 21,4 21,5 21,7 21,11 21,12 21,14 22,0 22,1 22,2 22,3 22,4 22,5 22,6 22,7 22,9 22,12
-   22,13 22,14 22,15 23,10 23,11 23,12 23,13 23,14 23,15 24,0 24,1 24,2 24,3 24,4 24,6 24,8 24,10 24,11
-   24,12 24,13 24,14 24,15 25,0 25,1 25,3 25,7 25,8 25,10 25,11 25,12 25,13 25,14 25,15 26,0 26,1 26,2
-   26,3 26,5 26,6 26,7 26,11 26,12 26,13 26,15 27,0 27,1 27,2 27,3 27,12 28,0 28,1 28,2 28,3 28,4 28,5
-   28,6 28,7 28,8 28,13 28,14 28,15 29,0 29,1 29,2 29,3 29,4 29,5 29,12 29,13 29,14 30,0 30,14 30,15
+   not covered (column,row): 1,0 1,2 1,3 1,4 1,7 1,10 1,11 1,13 1,14 1,15 2,0 2,2 2,4 2,7 2,8 2,10 2,11
+   2,12 2,13 2,14 2,15 3,2 3,11 3,12 3,13 3,15 4,0 4,1 4,2 4,3 4,7 4,8 4,9 4,10 4,11 4,12 4,13 4,14
+   4,15 5,0 5,2 5,3 5,4 5,5 5,6 5,7 5,10 5,11 5,12 5,14 5,15 6,0 6,3 6,4 6,7 6,8 6,9 6,10 6,11 6,12
+   6,13 6,15 7,2 7,13 7,15 8,0 8,1 8,2 8,3 8,7 8,8 8,9 8,10 8,11 8,12 8,13 8,14 8,15 9,0 9,1 9,2 9,3
+   9,13 9,14 9,15 10,2 10,15 11,0 11,1 11,2 11,3 11,15 12,0 12,1 13,2 14,1 14,3 15,3 16,2 16,3 16,15
+   17,3 18,0 18,14 18,15 19,3 19,5 19,6 19,15 20,2 20,14 20,15 21,2 21,4 21,5 21,11 21,12 21,14 22,0
+   22,1 22,2 22,3 22,4 22,5 22,6 22,7 22,13 22,14 22,15 23,11 23,12 23,13 23,14 23,15 24,0 24,1 24,2
+   24,3 24,4 24,6 24,10 24,11 24,12 24,13 24,14 24,15 25,0 25,1 25,3 25,7 25,10 25,11 25,12 25,13 25,14
+   25,15 26,0 26,1 26,2 26,3 26,5 26,6 26,7 26,11 26,12 26,13 26,15 27,0 27,1 27,2 28,0 28,1 28,2 28,3
+   28,4 28,6 28,7 28,8 28,13 28,14 28,15 29,0 29,1 29,2 29,3 29,4 29,13 29,14 30,0 30,15
 
 Not run or not judged
 ---------------------
 
-* DRC: 283 of the derivative's 496 windows were drawn; the others were never drawn. The ECO
+* DRC: 306 of the derivative's 496 windows were drawn; the others were never drawn. The ECO
   database's DRC is that of r18 (224 of 450 windows in 7 draws); the release database's windows were
   drawn in r15 on a database with different Vt masters, since only the default draw ran here.
 * antennas: the kit has no antenna rules (N/A). rebuilt, levels, faults: nothing listed (N/A).

@@ -42,7 +42,7 @@ typical-only SRAM views (timing derated by 10%, power and drop) are estimates.
 | 64 KiB line destaged to both copies | <= 4,096 cycles | 4,096 | 4,096 | bench, run workload | met |
 | pass-through | exactly 2 fabric cycles | 2 cycles; two fab_clk registers on all 576 bits | the same | bench; pass-through check on r21 | met |
 | static IR drop per rail | <= 2.5% | 1.17% VDD, 1.14% VSS at 91.33 mW | 1.17% VDD, 1.17% VSS at 91.81 mW | r21 sign-off | met |
-| DRC, routing and LVS | clean | clean, no class beyond a stock block's, on every window drawn: on the ECO database 224 of 450 windows in 7 draws (r18), all 17 windows with an added cell among them | clean on every window drawn, 283 of 496 windows in 12 draws | r21 sign-off; r18, r20 and r21 draws | met on the windows drawn |
+| DRC, routing and LVS | clean | clean, no class beyond a stock block's, on every window drawn: on the ECO database 224 of 450 windows in 7 draws (r18), all 17 windows with an added cell among them | clean on every window drawn, 306 of 496 windows in 16 draws | r21 sign-off; r18, r20 and r21 draws | met on the windows drawn |
 | clock pin slew at TT | <= 60 ps | 35.4 ps | 36.1 ps | r21 sign-off | met |
 | registers at ports near the mean clock arrival | within 5% of the period | core_clk 50.2 ps against 55.6 ps, fab_clk 25.9 ps against 62.5 ps at SS, no register over | core_clk 33.5 ps, fab_clk 46.6 ps | r21 sign-off | met |
 | slew, capacitance, port buffers | Liberty limits, a buffer at each port | 0 pins over (worst 308.2 ps against 320 ps), every port buffered | 0 pins over (worst 308.1 ps), every port buffered | r21 sign-off | met |
@@ -80,8 +80,8 @@ same 341 cells added, 242 removed, 43 resized, 0 moved and 2,870 nets rerouted, 
 
 What is open in release 1.2, none of which fails a target:
 
-- DRC: each sign-off draws about a fifth of the windows. The derivative's draws covered 283 of
-  496 windows (default and seeds 1 to 11), short of the two thirds that release 1.0.1's draws
+- DRC: each sign-off draws about a fifth of the windows. The derivative's draws covered 306 of
+  496 windows (default and seeds 1 to 15), short of the two thirds that release 1.0.1's draws
   reached; the windows left lie mostly over the macro banks and along the top and bottom rows. Release 1.1's
   figures stand as under Release 1.1.
 - Margins of release 1.1 stay thin: setup +3.25 ps, hold +3.15 ps, core_clk port skew 50.2 ps of 55.6 ps.
@@ -214,7 +214,7 @@ run, with the release bars and the lock judged, to the same DEF and the same fig
 | bench figures | lookup 2.0 cycles, destage 4,096, admit 5, fabric 2 | 2, 4,096, 6, exactly 2 |
 | bench, coverage, mutants | 12 of 12, 99.8% lines, 99.2% branches, 29 of 30 and 19 of 20 | all, 90%, 85% and 70% |
 | scan | 16 chains, every flop flushed | 16 chains |
-| DRC | clean on 283 of 496 windows drawn (default draw and seeds 1 to 11) | clean |
+| DRC | clean on 306 of 496 windows drawn (default draw and seeds 1 to 15) | clean |
 
 ## Documents
 
