@@ -21,7 +21,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all setup synth floorplan global-place place cts port-clocks global-route route eco repair final gds views model signoff signoff-release ci ci-flow \
-  floorplan-check chain-flush passthrough-check vt-report depth-proof depth-proof-bad clean FORCE
+  floorplan-check chain-flush passthrough-check vt-report depth-proof depth-proof-bad destage-bad clean FORCE
 
 OPENROAD = openroad -exit -no_init
 TOOLS := $(shell yosys -V; openroad -version 2>/dev/null)
@@ -286,6 +286,29 @@ depth-proof-bad:
 	cd $(FORMAL)/depth_skip && $(call depth_tasks,$(filter drive_%,$(DEPTH_TASKS)),FAIL,depth_counts)
 	cd $(FORMAL)/room_ignored && $(call depth_tasks,fill,FAIL,full_no_room)
 	@echo "DEPTH PROOF BAD PASS: $(DEPTH_CASES) end in FAIL"
+
+# The workload with every DDR first beat two cycles past the bound at which the destage rate holds:
+# sign-off must measure more than 4,096 cycles a line and fail the destage goal.
+DESTAGE_BAD = build/destage_bad
+
+destage-bad:
+	rm -rf $(DESTAGE_BAD)
+	mkdir -p $(DESTAGE_BAD)
+	cp -r tb $(DESTAGE_BAD)/tb
+	patch -p1 -d $(DESTAGE_BAD) --no-backup-if-mismatch < tests/cases/ddr_first_beat_256.patch
+	sed -e 's|"tb/|"$(DESTAGE_BAD)/tb/|' design.json > $(DESTAGE_BAD)/design.json
+	sed -e 's|^design = "design.json"$$|name = "melkweg_wc-destage_bad"\ndesign = "$(DESTAGE_BAD)/design.json"|' \
+	  signoff/melkweg_wc.toml > $(DESTAGE_BAD)/melkweg_wc.toml
+	grep -q '^design = "$(DESTAGE_BAD)/design.json"$$' $(DESTAGE_BAD)/melkweg_wc.toml
+	signoff run $(DESTAGE_BAD)/melkweg_wc.toml --only bench,goals -j 12 --out $(DESTAGE_BAD)/signoff -v \
+	  > $(DESTAGE_BAD)/signoff.log || true
+	grep 'FIGURE destage_cycles\|workload: DDR' $(DESTAGE_BAD)/signoff/bench/run.test=workload.log
+	python3 -c 'import json, sys; \
+	  goals = json.load(open(sys.argv[1]))["checks"]["goals"]["items"]; \
+	  item = [i for i in goals if i["name"] == "bench_destage_cycles"][0]; \
+	  print("bench_destage_cycles:", item["status"], item["text"]); \
+	  sys.exit(item["status"] != "fail")' $(DESTAGE_BAD)/signoff/report.json
+	@echo "DESTAGE BAD PASS: the destage goal fails at a first beat of 256 cycles"
 
 clean:
 	rm -rf $(BUILD) $(PLATFORM) build/platform.hash build/platform.done

@@ -21,6 +21,11 @@ module ddr_slave (
   int valid_pct = 100;
   logic [3:0] base = 4'h0;
 
+  // core cycles from the AR handshake to the first R handshake of the burst
+  int first_beat = 1;
+  int first_beat_min = 0;
+  int first_beat_max = 0;
+
   // host data generation of each sector, bumped when the host rewrites it
   byte unsigned generation [int];
 
@@ -31,6 +36,7 @@ module ddr_slave (
   typedef struct {
     logic [31:0] addr;
     int beat;
+    longint ar_cycle;
   } burst_t;
 
   burst_t bursts [$];
@@ -99,6 +105,11 @@ module ddr_slave (
     return bursts.size();
   endfunction
 
+  function automatic void clear_first_beats();
+    first_beat_min = 0;
+    first_beat_max = 0;
+  endfunction
+
   // address channel
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -128,7 +139,7 @@ module ddr_slave (
         melkweg_wc_tb.u_reference.ddr_fetch(int'(ddr_araddr[27:16]), int'(ddr_araddr[15:12]));
         if (bursts.size() >= 2)
           melkweg_wc_tb.fail($sformatf("ddr: a third burst (%h) issued while two are outstanding", ddr_araddr));
-        bursts.push_back('{addr: ddr_araddr, beat: 0});
+        bursts.push_back('{addr: ddr_araddr, beat: 0, ar_cycle: melkweg_wc_tb.cycle});
       end
       held_arvalid <= ddr_arvalid && !ddr_arready;
       held_addr <= ddr_araddr;
@@ -140,6 +151,7 @@ module ddr_slave (
 
   // data channel; staging space is free before a burst is issued, so rready stays high while one is open
   always @(posedge core_clk) begin
+    int latency;
     consumed <= 0;
     if (melkweg_wc_tb.armed && core_rst_n && bursts.size() > 0 && !ddr_rready)
       melkweg_wc_tb.fail("ddr: rready low with a burst outstanding");
@@ -147,6 +159,13 @@ module ddr_slave (
       reset_seen <= 1;
     end else if (ddr_rvalid && ddr_rready && bursts.size() > 0) begin
       consumed <= 1;
+      if (bursts[0].beat == 0) begin
+        latency = int'(melkweg_wc_tb.cycle - bursts[0].ar_cycle);
+        if (first_beat_min == 0 || latency < first_beat_min)
+          first_beat_min = latency;
+        if (latency > first_beat_max)
+          first_beat_max = latency;
+      end
       if (ddr_rresp != 0) begin
         errors_sent++;
         melkweg_wc_tb.u_reference.ddr_error(int'(bursts[0].addr[27:16]));
@@ -167,7 +186,8 @@ module ddr_slave (
       ddr_rlast <= 0;
       ddr_rresp <= 0;
     end else if (!ddr_rvalid || consumed) begin
-      if (bursts.size() > 0 && $urandom_range(99) < valid_pct) begin
+      if (bursts.size() > 0 && $urandom_range(99) < valid_pct &&
+          (bursts[0].beat > 0 || melkweg_wc_tb.cycle >= bursts[0].ar_cycle + first_beat)) begin
         addr = bursts[0].addr + 32 * bursts[0].beat;
         key = sector_key(addr);
         ddr_rvalid <= 1;

@@ -40,6 +40,9 @@ module melkweg_wc_tb;
   localparam int SLVERR = 2;
   localparam longint WATCHDOG_CYCLES = 600000;
 
+  // slowest DDR first beat, in core cycles after the AR handshake, at which the destage rate holds
+  localparam int DDR_FIRST_BEAT_BOUND = 254;
+
   // clocks and resets
   real period_ns = 1.111;
   real fabric_period_ns = 1.25;
@@ -1054,6 +1057,7 @@ module melkweg_wc_tb;
     bring_up(0, even_members());
     u_backend.delay_min = 4;
     u_backend.delay_max = 30;
+    u_ddr.first_beat = DDR_FIRST_BEAT_BOUND;
 
     // lines for the latency and lookup phases
     for (int i = 0; i < 8; i++)
@@ -1096,6 +1100,7 @@ module melkweg_wc_tb;
       write_line(lba_of(stripe_in_set(200 + 41 * i, 0), 0), 16, line);
     settle();
     u_backend.first_beats.delete();
+    u_ddr.clear_first_beats();
     expect_command(OP_FLUSH, 0, 1, ADMIT, 0, "FLUSH of every line", 1);
     reads = 0;
     while (u_reference.flights.num() > 0 || u_backend.first_beats.size() < 2 * full_lines) begin
@@ -1127,6 +1132,11 @@ module melkweg_wc_tb;
     check_counters();
     $display("FIGURE lookup_cycles %s", one_decimal(lookup));
     $display("FIGURE destage_cycles %0d", destage);
+    $display("workload: DDR first beat %0d cycles after the AR handshake, or right after the burst ahead (%0d to %0d seen)",
+             DDR_FIRST_BEAT_BOUND, u_ddr.first_beat_min, u_ddr.first_beat_max);
+    if (u_ddr.first_beat_min != DDR_FIRST_BEAT_BOUND)
+      fail($sformatf("a DDR first beat came %0d cycles after its AR handshake, before the bound of %0d",
+                     u_ddr.first_beat_min, DDR_FIRST_BEAT_BOUND));
     $display("FIGURE admit_latency %0d", worst);
     $display("FIGURE fabric_latency %0d", u_fabric.latency_max);
     if (u_fabric.latency_min != u_fabric.latency_max || u_fabric.checked == 0)
