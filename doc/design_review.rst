@@ -150,8 +150,8 @@ Found sound in the same review: forwarding for one set and for a shared
 in-flight word, read and write parity on the single-port macros, macro sizes
 and capacities, staging at 4,096 cycles a line, the lite clock divider, the
 east region's fit, pins per edge against tracks, the C and A stage timing at
-SS (about 870 and 915 of 1,111 ps), the fabric hop (about 350 of 1,215 ps),
-the power grid (about 45 mW, a few mV against 17.5 mV) and the RVT share.
+SS (about 870 and 915 of 1,111 ps), the fabric hop (about 350 of 1,215 ps)
+and the RVT share.
 
 Reset and recovery review
 =========================
@@ -192,8 +192,8 @@ Reset and recovery review
        still discarding, dropped it, and the host never got its second
        response.
      - serious
-     - The drive is blocked from its RESET until RESET_ACK has been sent, and
-       a blocked drive has no room.
+     - The drive is blocked from its RESET until its RESET_ACK has entered
+       the egress queue, and a blocked drive has no room.
      - message model (allocate_early), run drive_reset (reads queued at the
        reset, and a RESET taken while the drive's READ waits in the egress
        skid buffer). The READ gets READ_ERROR 6 and leaves egress ahead of
@@ -347,8 +347,9 @@ Findings of models, testbench and flow
        -1,915 ps in the first placed run.
      - serious
      - The pair's last positions are registered in D and W makes one compare.
-       The allocation is registered at W and applied at the next edge, and
-       the READ command reaches egress one cycle later.
+       The allocation is registered at W and applied at the next edge, where
+       the READ command is queued for egress. With egress idle it is offered
+       on ``egr_`` in the cycle after edge W + 2.
      - run mapping (64 balancer choices checked exactly). At 12 drives the
        W-cycle compare meets timing in run r11: the worst path through the
        read balancer has +20.2 ps at SS on the final parasitics (into

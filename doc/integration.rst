@@ -306,8 +306,8 @@ out of reset, so a beat is taken as soon as it is offered. The signals that
 the port does not have (ID, lock, cache, protection, QoS, region) are tied by
 the interconnect. The cache takes 256 MiB of DDR at DDR_BASE x 2^28. The
 destage figure of 4,096 cycles per line holds while a burst's first beat
-returns within 256 core cycles of its address and the beats follow without
-gaps.
+returns within 254 core cycles of its address, or right after the last beat
+of the burst ahead of it, and the beats of a burst follow without gaps.
 
 Drive back end
 ==============
@@ -337,6 +337,9 @@ on ``cpl_``. Its duties are:
   arrives. The block answers every RESET with exactly one RESET_ACK, in order,
   so the back end must count the RESETs that it has sent for each drive and
   keep discarding until it has received as many RESET_ACKs.
+* A WRITE is completed only after its last data beat, unless an ABORT for it
+  came first. The block keeps sending the beats of a slot for some cycles
+  after that slot's completion is taken.
 * A WRITE completed with ERROR or ABORTED is taken to have written nothing
   to the media. The line stays dirty and a later destage writes it in full.
 
@@ -352,9 +355,11 @@ and is destaged, so the host must write those sectors again.
 Firmware
 ========
 
-Configuration writes are made only while CTRL.enable is 0. The one exception
-is a CTRL write that changes only bit 5 (zero counters), which may be made
-while traffic runs. CTRL holds settings, start bits and the zero, so every
+Configuration writes are made only while CTRL.enable is 0. There are two
+exceptions, which may be made while traffic runs. One is a CTRL write that
+changes only bit 5 (zero counters). The other is a CTRL write that clears
+enable with raid1e unchanged, which closes ingress. Every command accepted
+before enable falls is still answered. CTRL holds settings, start bits and the zero, so every
 write to it must carry the wanted enable and raid1e values. A zero while
 traffic runs is written as 0x21 in RAID-10 and 0x23 in RAID-1E. A write of
 0x20 would also close ingress and select RAID-10.
@@ -368,7 +373,7 @@ Bring-up
    check that STATUS.member count bad is 0. The drives of the member table
    must be distinct and below NUM_DRIVES (12).
 #. Set CTRL.clear and wait for STATUS.walker busy to fall. The pass takes
-   1,024 slots, at least 2,048 cycles.
+   1,024 slots, one every four cycles, so about 4,100 cycles.
 #. Set CTRL.enable. STATUS.ingress open rises, and commands are accepted.
 
 Recovery after a core reset
@@ -387,7 +392,9 @@ is cleared.
 #. Write the configuration again as in bring-up.
 #. Set CTRL.recover and wait for STATUS.walker busy to fall. The pass clears
    every fill pending and read hold and replays every line with a copy
-   outstanding.
+   outstanding. It takes one slot every six cycles, about 6,300 cycles, and
+   waits for a free destage entry for each line that it hands over for
+   replay.
 #. Set CTRL.enable. WRITEs whose fill was pending must be issued again, and
    their COMMITs from before the reset get ERROR.
 

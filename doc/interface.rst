@@ -310,17 +310,21 @@ opcode   command   fields
 
 The line is the drive's row for that copy (melkweg_wc Specification, section
 Stripe mapping). ABORT leaves line and mask undefined. Commands leave egress
-in the order in which they were issued.
+in the order in which they enter its queue, which need not be the order in
+which their slots were allocated. A destage WRITE enters the queue some cycles
+after its allocation, so a READ for the same drive allocated after it can
+leave first.
 
 A WRITE carries 128 data beats for each sector in its mask, sectors in
 ascending order and beats in address order. egr_data_first marks its first
 beat and egr_data_last its last. A WRITE command travels before or on the same
-beat as its first data beat. Beats of one command stay in order, but the
-beats of copy A and copy B of a line alternate in runs of up to 256 beats (one
-staging bank). A WRITE that is aborted stops sending beats and never marks a
-last beat. egr_data_first and egr_data_last carry meaning only while
-egr_data_valid is high. A core reset clears both, and they stay 0 until the
-first data beat after it.
+beat as its first data beat. Beats of one command stay in order, but the beats
+of copy A and copy B of a line alternate in runs of up to 256 beats (one
+staging bank). A copy whose slot a drive-reset walk has removed is skipped,
+and the other copy's beats then run on across banks. A WRITE that is aborted
+stops sending beats and never marks a last beat. egr_data_first and
+egr_data_last carry meaning only while egr_data_valid is high. A core reset
+clears both, and they stay 0 until the first data beat after it.
 
 ========= ======== ======================================================
 status    name     meaning
@@ -362,9 +366,9 @@ of that line, and the remaining beats of its bursts are taken and discarded.
 AXI4-Lite and registers
 =======================
 
-The slave takes the write address and data in either order. The register
-file on core_clk serves a request in the core cycle that follows the first
-lite_clk edge after which its address (and for a write, its data) is held and
+The slave takes the write address and data in either order. The register file
+on core_clk serves a request in the core cycle that follows the first lite_clk
+edge after which its address (and for a write, its data) is held and
 lite_bvalid (for a read, lite_rvalid) is low. The next lite_clk edge, two
 core_clk edges later, raises lite_bvalid or lite_rvalid. A read returns the
 register as it stood in the core cycle that serves it, so a read whose
@@ -372,8 +376,10 @@ lite_rvalid rises at core_clk edge R returns the state after edge R - 2. Bytes
 are written as strobed. A write to a read-only register or bit is ignored with
 OKAY. An access to an address that is not mapped or not aligned to 4 bytes, or
 to MEMBER, DRIVE_COMMANDS or DRIVE_DEPTH with an index of NUM_DRIVES or more,
-gets SLVERR with read data 0. Unused bits read 0. DRIVE_DEPTH follows an
-allocation one cycle later.
+gets SLVERR with read data 0. An unaligned write may still write its strobed
+bytes into the register that holds them (a write to 0x015 with WSTRB 1110 sets
+WINDOW[12:8]). Unused bits read 0. DRIVE_DEPTH follows an allocation one cycle
+later.
 
 The AXI4-Lite timing refers to lite_clk, which the block derives from core_clk
 and lite_phase. lite_phase must be high in exactly every other core cycle.
@@ -439,13 +445,20 @@ STATUS  field               meaning
 
 The window reads or writes one whole word of one map macro. Tag and dirty
 words of a set are at bank set[1:0] and row set[9:2]. In-flight words are at
-bank set[0] and row set[8:1]. A window read loads WINDOW_DATA0 to 3, and a
-window write stores them. Dirty words use WINDOW_DATA0 and 1, in-flight words
-WINDOW_DATA0. STATUS.walker busy falls when the access is done.
+bank set[0] and row set[8:1]. A window write stores WINDOW_DATA0 to 3 into the
+word. Every window access, read or write, then loads all four with the word as
+it stands after the access. Dirty words use WINDOW_DATA0 and 1 and in-flight
+words WINDOW_DATA0, and the registers above them read 0 after an access.
+STATUS.walker busy falls when the access is done.
 
 A CLEAR pass writes 0 to every tag, dirty and in-flight word. A RECOVER pass
 clears the fill-pending bit and read-hold count of every way and asks for a
-replay of every line with an outstanding bit. Each pass takes 1,024 slots.
+replay of every line with an outstanding bit. Each pass takes 1,024 slots,
+one for each set. The walker issues a set's slot only after the slot before
+has returned, one every four cycles for CLEAR and every six for RECOVER, so
+with no other traffic a CLEAR pass takes about 4,100 cycles and a RECOVER
+pass about 6,300. A RECOVER pass also waits for a free destage entry for each
+line that it hands over for replay.
 Firmware may start a pass or a window write only while CTRL.enable is 0, which
 the block does not check.
 
@@ -565,7 +578,8 @@ drive whose room it reserved in D. A destage allocation takes a W edge whose
 slot does not allocate, and waits while the drive has no free slot or is
 blocked. A READ that was granted room therefore always gets its slot, and a
 destage never takes a reserved slot. The allocation reaches the slot state at
-the edge after W, and its READ command reaches egress one cycle after W.
+the edge after W. Its READ command is queued for egress at W + 1 and, when
+egress is idle, offered on ``egr_`` in the cycle after edge W + 2.
 
 One slot
 --------
@@ -573,10 +587,10 @@ One slot
 cpl_ready is low from the start of a drive-reset walk until its RESET_ACK has
 entered the egress queue, so no completion is taken in that time. The walk
 frees every slot of the drive, and none of them is allocated again before the
-drive's RESET_ACK has been sent. A completion for a free slot, or with an
-epoch other than the slot's, is dropped and counted in DROPPED, and has no
-other effect. A completion whose slot is freed and allocated again at the
-edge where the completion looks it up is dropped as one for a free slot.
+drive's RESET_ACK has entered the egress queue. A completion for a free slot,
+or with an epoch other than the slot's, is dropped and counted in DROPPED, and
+has no other effect. A completion whose slot is freed and allocated again at
+the edge where the completion looks it up is dropped as one for a free slot.
 
 Responses
 ---------
@@ -592,13 +606,15 @@ Drive reset
 
 On a RESET completion for drive d the block blocks d, answers every read slot
 of d with READ_ERROR reason 6, marks every destage entry with a slot on d for
-replay, and frees the slots. When egress has taken every earlier command and
-data beat for d, the block sends RESET_ACK for d and unblocks d. Every RESET
-taken gets exactly one RESET_ACK, in order. A second RESET for d waits until
-the first RESET_ACK has entered the egress queue and then starts its own
-walk. While d is blocked a READ whose pair includes d can only go to the other
-drive, and stalls with reason 5 when that has no room. An entry that a DDR
-read error has aborted ends without a replay even when it is also marked.
+replay, and frees the slots. The block then puts RESET_ACK for d into the
+egress queue and unblocks d at the same edge, where DRIVE_BLOCKED bit d falls.
+The RESET_ACK leaves egress after every earlier command and data beat for d,
+and every later command for d leaves after it. Every RESET taken gets exactly
+one RESET_ACK, in order. A second RESET for d waits until the first RESET_ACK
+has entered the egress queue and then starts its own walk. While d is blocked
+a READ whose pair includes d can only go to the other drive, and stalls with
+reason 5 when that has no room. An entry that a DDR read error has aborted
+ends without a replay even when it is also marked.
 
 Configuration
 -------------

@@ -231,7 +231,8 @@ A+4          slot state, slot record and last position updated, READ command
 ===== ====== ======================================================================
 
 The grant edge is 1 or 2, depending on the slot phase at acceptance. A READ
-command therefore reaches egress one cycle after the W edge of its slot.
+command is queued for egress at edge W + 1 and, when egress is idle, offered
+on ``egr_`` in the cycle after edge W + 2.
 
 Forwarding
 ~~~~~~~~~~
@@ -292,9 +293,14 @@ bursts in flight. A burst is issued only when its staging space is free, so
 every returning beat can be taken.
 
 A fully dirty line has 8 banks, so it takes 8 x 512 = 16 x 256 = 4,096 egress
-cycles. A partly dirty line takes 256 cycles per dirty sector. Each fill of
-256 beats has the 512 cycles of the other bank's send, so the DDR may take up
-to 256 cycles to return the first beat of a bank without slowing the destage.
+cycles. A partly dirty line takes 256 cycles per dirty sector. A bank fills
+within the 512 cycles of the other bank's send. Its 256 beats take 256 of
+them, the registered issue of its first address takes one, and the register
+that each read beat passes before the staging write takes one more. The DDR
+may therefore take up to 254 cycles from the address of a bank's first burst
+to its first beat without slowing the destage. The bank's second burst is
+issued right behind the first, and its beats follow the first burst's without
+a gap. The workload run measures the rate with every first beat at this bound.
 The first bursts of the next line are issued during the last bank of the
 current one, so lines follow back to back.
 
@@ -325,18 +331,22 @@ copy by these rules, in order:
 
 #. the only drive of the pair with room,
 #. the drive with fewer used slots,
-#. the drive whose last position is nearer to this command's drive LBA,
+#. the drive whose last position is nearer to its own copy's position for
+   this command, which is that copy's row x 16 + the lowest sector of the
+   drive READ's mask (the lowest requested sector that is not dirty),
 #. copy A.
 
 A drive's last position is the drive LBA of the first sector of the latest
 READ or WRITE command allocated to it (row x 16 + lowest set bit of the mask).
-When neither drive has room the READ stalls.
+When neither drive has room the READ stalls. In RAID-1E with copy A on the
+last member the two copies are on different rows, and copy B's position is
+that of its own row, 16 sectors above copy A's.
 
 The pair's last positions are registered in D, with the position taken at the
 previous W edge included. The rows arrive only in W, so the distance rule is
-made by one compare of twice the command's position against the sum of the
-two last positions, which gives the same choice as comparing the two
-distances. The slot that W picks is the lowest free slot of the chosen drive
+made by one compare of twice copy A's position (plus 16 when copy B is on the
+next row) against the sum of the two last positions, which gives the same
+choice as comparing the two distances. The slot that W picks is the lowest free slot of the chosen drive
 at the start of the W cycle. The allocation is registered at the W edge and
 applied to the free map, depth, slot record and last position at the next
 edge, and room checked in between counts it as taken.
@@ -427,15 +437,19 @@ edge T, W is T + 1 at the earliest. At W the drive is blocked, so no slot is
 allocated on it, cpl_ready falls and the walk is counted in DRIVE_RESETS. The
 unit then walks the drive's 32 slots. A read slot gets a READ_ERROR response
 (reason drive reset). A destage slot is removed from its entry, and the entry
-is marked for replay. The first slot record is read two cycles after the
+is marked for replay. A destage WRITE for that slot that has not yet entered
+the egress queue is not sent, and the replay sends that copy with the new
+epoch. The first slot record is read two cycles after the
 block, so the walk also covers a read whose room was reserved in D and whose
 slot was allocated at the W edge after the block.
 
-When egress has taken every older command and data beat for the drive, the
-block sends RESET_ACK for it on egress and unblocks it. The back end discards
-every command for the drive between its RESET and that RESET_ACK, so a command
-allocated before the RESET_ACK would never complete. Allocation therefore stays
-blocked until RESET_ACK has been sent.
+The block then puts RESET_ACK for the drive into the egress queue and
+unblocks the drive at the same edge, where DRIVE_BLOCKED bit d falls. The
+RESET_ACK leaves egress after every older command and data beat for the
+drive, and every later command for the drive leaves after it. The back end
+discards every command for the drive between its RESET and that RESET_ACK, so
+a command queued ahead of the RESET_ACK would never complete. Allocation
+therefore stays blocked until the RESET_ACK has entered the egress queue.
 
 cpl_ready is low from the start of a walk until its RESET_ACK has entered the
 egress queue. A second RESET for the same drive waits in the completion input
@@ -765,8 +779,9 @@ Integration Notes.
 Layers
 ------
 
-Signals use M1 to M7, and M8 and M9 carry power only. Over the macros only M6
-runs east-west (the macros block M1 to M4, and M5 and M7 are vertical). The
+Signals use M1 to M7. M7 also carries the power straps that join M6 to M8,
+pairs at 12 um that take about 13% of its tracks, and M8 and M9 carry power
+only. Over the macros only M6 runs east-west (the macros block M1 to M4, and M5 and M7 are vertical). The
 fabric bus crosses the macros on M6, where its 576 bits take about a quarter of
 the tracks, so the M6 straps over the macros are kept to about 6% of them.
 The fabric tree serves only the two fabric columns and is balanced across
@@ -781,16 +796,19 @@ Power grid
 layer       shape                     spacing
 =========== ========================= ==========================================
 M1, M2      rails 0.018 um            every row
-M5          straps 0.12 um            pairs at 10.8 um, two pairs over each
+M5          straps 0.12 um            pairs at 5.4 um, and two pairs over each
                                       macro's M4 supply rails
 M6          straps 0.288 um           pairs at 10.8 um
-M8, M9      straps 1.6 um             pairs at 24 um, the M9 straps are the
+M7          straps 0.544 um           pairs at 12 um
+M8, M9      straps 1.6 um             pairs at 12 um, the M9 straps are the
                                       block's supply pins
 =========== ========================= ==========================================
 
-M7 has no straps and is left to signals. Static IR drop is at most 2.5% per
-rail, 17.5 mV of the 0.70 V typical supply, measured from the M9 pins. For the
-analysis each macro counts at a fixed power.
+M6 is joined to M8 through the M7 straps. A via stack from M5 to M8 would land
+on M6 with a shape as tall as the M8 strap (1.6 um), beyond the deck's limit
+of 640 nm on M6 width. Static IR drop is at most 2.5% per rail, 17.5 mV of
+the 0.70 V typical supply, measured from the M9 pins. For the analysis each
+macro counts at a fixed power.
 
 ================= ===== ========== ==========
 macro             count each       total
@@ -801,13 +819,16 @@ fakeram7_256x32   2     0.7 mW     1.4 mW
 ================= ===== ========== ==========
 
 The macros thus count 24.6 mW. Cell power comes from the activity of the
-workload run. The total is estimated at about 45 mW, or about 64 mA per rail.
+workload run. The signed figures of release 1.1 come from run r21 on the
+database of the counter-zero ECO. They rest on the fixed macro powers, so
+they are estimates.
 
 =================== =======================================
-IR figure           value
+figure              value
 =================== =======================================
-VDD drop            from the first routed run
-VSS drop            from the first routed run
+power (TT)          91.33 mW, about 130 mA per rail
+VDD drop            1.17% (8.2 mV)
+VSS drop            1.14% (8.0 mV)
 =================== =======================================
 
 Vt plan
