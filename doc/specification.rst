@@ -346,10 +346,11 @@ The pair's last positions are registered in D, with the position taken at the
 previous W edge included. The rows arrive only in W, so the distance rule is
 made by one compare of twice copy A's position (plus 16 when copy B is on the
 next row) against the sum of the two last positions, which gives the same
-choice as comparing the two distances. The slot that W picks is the lowest free slot of the chosen drive
-at the start of the W cycle. The allocation is registered at the W edge and
-applied to the free map, depth, slot record and last position at the next
-edge, and room checked in between counts it as taken.
+choice as comparing the two distances. The slot that W picks is the lowest
+free slot of the chosen drive at the start of the W cycle. The allocation is
+registered at the W edge and applied to the free map, depth, slot record and
+last position at the next edge, and room checked in between counts it as
+taken.
 
 Counters
 --------
@@ -439,9 +440,9 @@ unit then walks the drive's 32 slots. A read slot gets a READ_ERROR response
 (reason drive reset). A destage slot is removed from its entry, and the entry
 is marked for replay. A destage WRITE for that slot that has not yet entered
 the egress queue is not sent, and the replay sends that copy with the new
-epoch. The first slot record is read two cycles after the
-block, so the walk also covers a read whose room was reserved in D and whose
-slot was allocated at the W edge after the block.
+epoch. The first slot record is read two cycles after the block, so the walk
+also covers a read whose room was reserved in D and whose slot was allocated
+at the W edge after the block.
 
 The block then puts RESET_ACK for the drive into the egress queue and
 unblocks the drive at the same edge, where DRIVE_BLOCKED bit d falls. The
@@ -781,13 +782,13 @@ Layers
 
 Signals use M1 to M7. M7 also carries the power straps that join M6 to M8,
 pairs at 12 um that take about 13% of its tracks, and M8 and M9 carry power
-only. Over the macros only M6 runs east-west (the macros block M1 to M4, and M5 and M7 are vertical). The
-fabric bus crosses the macros on M6, where its 576 bits take about a quarter of
-the tracks, so the M6 straps over the macros are kept to about 6% of them.
-The fabric tree serves only the two fabric columns and is balanced across
-them. One core tree serves flops and macro clock pins, with a branch for each
-cluster and the lite clock gate near the root. Registers at ports sit near
-their clock's mean arrival.
+only. Over the macros only M6 runs east-west (the macros block M1 to M4, and
+M5 and M7 are vertical). The fabric bus crosses the macros on M6, where its
+576 bits take about a quarter of the tracks, so the M6 straps over the macros
+are kept to about 6% of them. The fabric tree serves only the two fabric
+columns and is balanced across them. One core tree serves flops and macro
+clock pins, with a branch for each cluster and the lite clock gate near the
+root. Registers at ports sit near their clock's mean arrival.
 
 Power grid
 ----------

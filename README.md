@@ -39,7 +39,7 @@ typical-only SRAM views (timing derated by 10%, power and drop) are estimates.
 | command to admit or stall response | <= 6 cycles | 5 (4 or 5 with the slot phase) | 5 | bench, run workload | met |
 | set state written in one cycle seen by the next slot | next cycle | back-to-back same-set cases pass | the same | bench, run commands | met |
 | lookup rate | one every 2 cycles | 2.0 cycles a lookup | 2.0 | bench, run workload | met |
-| 64 KiB line destaged to both copies | <= 4,096 cycles | 4,096 | 4,096 | bench, run workload | met |
+| 64 KiB line destaged to both copies | <= 4,096 cycles, with the DDR's first beat up to 254 cycles after its address | 4,096 with every first beat 254 cycles after its AR handshake or right behind the burst ahead; 4,104 at 256 cycles (`make destage-bad`) | 4,096 at 254 cycles | bench checks at commit f4d5fda, run workload | met |
 | pass-through | exactly 2 fabric cycles | 2 cycles; two fab_clk registers on all 576 bits | the same | bench; pass-through check on r21 | met |
 | static IR drop per rail | <= 2.5% | 1.17% VDD, 1.14% VSS at 91.33 mW | 1.17% VDD, 1.17% VSS at 91.81 mW | r21 sign-off | met |
 | DRC, routing and LVS | clean | clean, no class beyond a stock block's, on every window drawn: on the ECO database 224 of 450 windows in 7 draws (r18), all 17 windows with an added cell among them | clean on every window drawn, 306 of 496 windows in 16 draws | r21 sign-off; r18, r20 and r21 draws | met on the windows drawn |
@@ -258,6 +258,7 @@ view under `build/`.
 | `make d16-gds`, `make d16-signoff` | the derivative melkweg_wc_d16 alone: to GDS under `build/melkweg_wc_d16/`, then its views, model check, `signoff run signoff/melkweg_wc_d16.toml` and the project's scripts on its databases | 116 min to GDS and 45 of sign-off in r19, 47 more for the repair stage in r20 |
 | `make d16-bench-twelve` | the derivative's bench on its RTL at 12 drives, which passes when exactly the seven runs with 16-drive cases fail | about 2 min |
 | `make model` | both Murphi models and their seeded counterexample runs (not in CI) | about 5 min |
+| `make destage-bad` | the release bench and goals with every DDR first beat at 256 cycles (tests/cases/ddr_first_beat_256.patch), which must fail the destage goal (4,104 cycles, not in CI) | under 1 min |
 | `make depth-proof`, `make depth-proof-bad` | SymbiYosys proof that each drive's queue depth counts its busy slots (16 k-induction tasks, a fill run and its cover), and the same tasks on two broken copies, which must fail (not in CI) | about 5 and 3 min |
 
 `build/` is a work folder and is never committed. Every result is rebuilt from the committed files, and a
