@@ -236,7 +236,7 @@ VDD            1.17% (8.2 mV)       1.33% (9.3 mV)
 VSS            1.14% (8.0 mV)       1.36% (9.5 mV)
 ============== ==================== ==============================
 
-The figures come from sign-off's IR check in runs r18 and r21, on the delivered final
+The figures come from sign-off's IR check in runs r18, r21 and r22, on the delivered final
 database of the ECO, at 91.3 mW (TT, the functional workload). The block's drop rests on
 estimated macro powers (melkweg_wc Specification, section Power grid), so it is
 an estimate.

@@ -820,14 +820,14 @@ fakeram7_256x32   2     0.7 mW     1.4 mW
 ================= ===== ========== ==========
 
 The macros thus count 24.6 mW. Cell power comes from the activity of the
-workload run. The signed figures of release 1.1 come from run r21 on the
+workload run. The signed figures of release 1.1 come from run r22 on the
 database of the counter-zero ECO. They rest on the fixed macro powers, so
 they are estimates.
 
 =================== =======================================
 figure              value
 =================== =======================================
-power (TT)          91.33 mW, about 130 mA per rail
+power (TT)          91.30 mW, about 130 mA per rail
 VDD drop            1.17% (8.2 mV)
 VSS drop            1.14% (8.0 mV)
 =================== =======================================

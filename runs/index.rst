@@ -259,3 +259,16 @@ every figure rests on the typical-only SRAM views derated by 10%, so they are es
      - 0 (router and deck)
      - 55,003 and 57,875 without taps
      - 7,345 and 7,851 (signed)
+   * - r22_ddr_bound
+     - the same as r21, bench with the DDR's first beat at 254 cycles in the workload (commit f4d5fda)
+     - 12 and 16
+     - one `make signoff` from a clean checkout beside the locked limits, all three sign-offs SIGNOFF
+       PASS with the release bars, lock judged, every own script passed; destage 4,096 cycles a line at
+       the DDR bound (4,104 at 256 cycles with `make destage-bad`); 128 minutes
+     - ECO +3.25 (signed), release database +4.06, derivative +8.66
+     - 0 (signed)
+     - ECO +3.15, release database +2.90, derivative +5.60 (signed, FF)
+     - 0
+     - 0 (router and deck)
+     - 55,003 and 57,875 without taps
+     - 7,345 and 7,851 (signed)

@@ -7,7 +7,9 @@ mirror, picks the copy for each read miss, and carries the 576-bit host fabric b
 exactly two fabric cycles. It tracks 12 drives (NUM_DRIVES) and is one flat ASAP7 block with 16 SRAM
 macros, built from RVT and LVT cells only (no SLVT), for 900 MHz at SS (0.63 V, 100 C). A derivative that
 tracks all 16 drives, melkweg_wc_d16, is built from the same sources. Release 1.2 (commit cc0df07, run r21)
-delivers both blocks from one commit, each signed off with the release bars.
+delivers both blocks from one commit, each signed off with the release bars. Run r22 signed all three
+configurations again at commit f4d5fda, whose workload measures the destage rate with the DDR's first beat
+at the specified bound of 254 cycles.
 
 ![layout of the routed block, drawn by scripts/layout_picture.py](runs/layout.png)
 
@@ -22,34 +24,35 @@ columns along the west and east core edges. The derivative's picture is in secti
 
 ## Targets and results
 
-All figures come from run r21 ([runs/r21_release.rst](runs/r21_release.rst)): one `make signoff CORES=12
-SIGNOFF_FLAGS="-j 8 --release"` from a clean checkout of commit cc0df07 beside the locked limits, with the
-release bars and the lock judged, key lines in [runs/signoff_r21.txt](runs/signoff_r21.txt). The melkweg_wc
+All figures come from run r22 ([runs/r22_ddr_bound.rst](runs/r22_ddr_bound.rst)): one `make signoff CORES=12
+SIGNOFF_FLAGS="-j 8 --release"` from a clean checkout of commit f4d5fda beside the locked limits, with the
+release bars and the lock judged, key lines in [runs/signoff_r22.txt](runs/signoff_r22.txt). They equal
+release 1.2's (run r21) except the power, which follows the workload. The melkweg_wc
 column is release 1.1 as delivered, the final database of the counter-zero ECO; the melkweg_wc_d16 column is
 the derivative's final database. A row that names another source says so. Figures that rest on the
 typical-only SRAM views (timing derated by 10%, power and drop) are estimates.
 
 | target | specification | melkweg_wc (release 1.1, ECO database) | melkweg_wc_d16 | from | state |
 |---|---|---|---|---|---|
-| setup at SS with 5% OCV, mode func | slack >= 0 at 900 MHz | +3.25 ps (cpl_valid into u_completion_unit.input_queue); release database +4.06 ps | +8.66 ps (mapper stage2_odd_remainder into secondary_row) | r21 sign-off | met |
-| setup, mode shift (100 MHz) | slack >= 0 | met in every corner; the views read the signed shift figures in OpenSTA | the same | r21 sign-off and model check | met |
-| hold at SS and FF, both modes | slack >= 0 | +3.15 ps at FF, +23.16 ps at SS; release database +2.90 and +20.41 ps | +5.60 ps at FF, +12.36 ps at SS | r21 sign-off | met |
-| no SLVT in netlist, DEF and GDS | 0 cells | 0 in synth.v, final.def and final.gds, and in the delivered netlist and GDS | 0, the same files | r21 Vt report | met |
-| RVT share of standard cells | >= 25% | 97.0% (53,359 RVT, 1,644 LVT; taps, filler and decap not counted); release database 97.1% | 96.7% (55,961 RVT, 1,914 LVT) | r21 Vt report of the DEF and GDS | met |
+| setup at SS with 5% OCV, mode func | slack >= 0 at 900 MHz | +3.25 ps (cpl_valid into u_completion_unit.input_queue); release database +4.06 ps | +8.66 ps (mapper stage2_odd_remainder into secondary_row) | r22 sign-off | met |
+| setup, mode shift (100 MHz) | slack >= 0 | met in every corner; the views read the signed shift figures in OpenSTA | the same | r22 sign-off and model check | met |
+| hold at SS and FF, both modes | slack >= 0 | +3.15 ps at FF, +23.16 ps at SS; release database +2.90 and +20.41 ps | +5.60 ps at FF, +12.36 ps at SS | r22 sign-off | met |
+| no SLVT in netlist, DEF and GDS | 0 cells | 0 in synth.v, final.def and final.gds, and in the delivered netlist and GDS | 0, the same files | r22 Vt report | met |
+| RVT share of standard cells | >= 25% | 97.0% (53,359 RVT, 1,644 LVT; taps, filler and decap not counted); release database 97.1% | 96.7% (55,961 RVT, 1,914 LVT) | r22 Vt report of the DEF and GDS | met |
 | command to admit or stall response | <= 6 cycles | 5 (4 or 5 with the slot phase) | 5 | bench, run workload | met |
 | set state written in one cycle seen by the next slot | next cycle | back-to-back same-set cases pass | the same | bench, run commands | met |
 | lookup rate | one every 2 cycles | 2.0 cycles a lookup | 2.0 | bench, run workload | met |
-| 64 KiB line destaged to both copies | <= 4,096 cycles, with the DDR's first beat up to 254 cycles after its address | 4,096 with every first beat 254 cycles after its AR handshake or right behind the burst ahead; 4,104 at 256 cycles (`make destage-bad`) | 4,096 at 254 cycles | bench checks at commit f4d5fda, run workload | met |
-| pass-through | exactly 2 fabric cycles | 2 cycles; two fab_clk registers on all 576 bits | the same | bench; pass-through check on r21 | met |
-| static IR drop per rail | <= 2.5% | 1.17% VDD, 1.14% VSS at 91.33 mW | 1.17% VDD, 1.17% VSS at 91.81 mW | r21 sign-off | met |
-| DRC, routing and LVS | clean | clean, no class beyond a stock block's, on every window drawn: on the ECO database 224 of 450 windows in 7 draws (r18), all 17 windows with an added cell among them | clean on every window drawn, 306 of 496 windows in 16 draws | r21 sign-off; r18, r20 and r21 draws | met on the windows drawn |
-| clock pin slew at TT | <= 60 ps | 35.4 ps | 36.1 ps | r21 sign-off | met |
-| registers at ports near the mean clock arrival | within 5% of the period | core_clk 50.2 ps against 55.6 ps, fab_clk 25.9 ps against 62.5 ps at SS, no register over | core_clk 33.5 ps, fab_clk 46.6 ps | r21 sign-off | met |
-| slew, capacitance, port buffers | Liberty limits, a buffer at each port | 0 pins over (worst 308.2 ps against 320 ps), every port buffered | 0 pins over (worst 308.1 ps), every port buffered | r21 sign-off | met |
-| scan | 16 chains, 3 fabric of 384, 13 core within 10% | 16 chains, 7,856 flops flushed; the ECO's two new flops are on no chain | 16 chains, 8,378 flops flushed, the counter-zero flops on chain 5 | chain flush on r21 | met |
-| size | about 50,000 cells as placed | 55,003 placed standard cells without taps and fill at NUM_DRIVES 12 (39,397 at synthesis) | 57,875 at NUM_DRIVES 16 (42,126 at synthesis) | r21 sign-off and Vt report | planned size corrected in the specification |
-| die area (goal) | <= 43,785 um2; derivative <= 45,073 um2 | 43,784 um2 | 45,072 um2 | r21 sign-off | met |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs of the patched bench, 99.8% lines, 99.0% branches, 29 of 30 and 19 of 20; the release bench the same on the release RTL | 12 of 12 runs of the derivative's bench, 99.8% lines, 99.2% branches, 29 of 30 and 19 of 20 | r21 sign-off | met |
+| 64 KiB line destaged to both copies | <= 4,096 cycles, with the DDR's first beat up to 254 cycles after its address | 4,096 with every first beat 254 cycles after its AR handshake or right behind the burst ahead; 4,104 at 256 cycles (`make destage-bad`) | 4,096 at 254 cycles | r22 bench, run workload | met |
+| pass-through | exactly 2 fabric cycles | 2 cycles; two fab_clk registers on all 576 bits | the same | bench; pass-through check on r22 | met |
+| static IR drop per rail | <= 2.5% | 1.17% VDD, 1.14% VSS at 91.30 mW | 1.17% VDD, 1.17% VSS at 91.77 mW | r22 sign-off | met |
+| DRC, routing and LVS | clean | clean, no class beyond a stock block's, on every window drawn: on the ECO database 224 of 450 windows in 7 draws (r18), all 17 windows with an added cell among them | clean on every window drawn, 306 of 496 windows in 16 draws | r22 sign-off; r18, r20 and r21 draws | met on the windows drawn |
+| clock pin slew at TT | <= 60 ps | 35.4 ps | 36.1 ps | r22 sign-off | met |
+| registers at ports near the mean clock arrival | within 5% of the period | core_clk 50.2 ps against 55.6 ps, fab_clk 25.9 ps against 62.5 ps at SS, no register over | core_clk 33.5 ps, fab_clk 46.6 ps | r22 sign-off | met |
+| slew, capacitance, port buffers | Liberty limits, a buffer at each port | 0 pins over (worst 308.2 ps against 320 ps), every port buffered | 0 pins over (worst 308.1 ps), every port buffered | r22 sign-off | met |
+| scan | 16 chains, 3 fabric of 384, 13 core within 10% | 16 chains, 7,856 flops flushed; the ECO's two new flops are on no chain | 16 chains, 8,378 flops flushed, the counter-zero flops on chain 5 | chain flush on r22 | met |
+| size | about 50,000 cells as placed | 55,003 placed standard cells without taps and fill at NUM_DRIVES 12 (39,397 at synthesis) | 57,875 at NUM_DRIVES 16 (42,126 at synthesis) | r22 sign-off and Vt report | planned size corrected in the specification |
+| die area (goal) | <= 43,785 um2; derivative <= 45,073 um2 | 43,784 um2 | 45,072 um2 | r22 sign-off | met |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs of the patched bench, 99.8% lines, 99.0% branches, 29 of 30 and 19 of 20; the release bench the same on the release RTL | 12 of 12 runs of the derivative's bench, 99.8% lines, 99.2% branches, 29 of 30 and 19 of 20 | r22 sign-off | met |
 
 ## Release 1.2
 
@@ -254,7 +257,7 @@ view under `build/`.
 | `make gds` | synthesis, floorplan, placement, clock tree, global and detailed routing, the ECO stage on extracted parasitics, final database and GDS under `build/melkweg_wc/` | 96 min in r18 |
 | `make eco-zero-counters` | the zero-counters ECO on the release's final database (eco/zero_counters.mk): patched RTL and bench copies, synthesis, cones, placement, routing, extraction, repair, fill and GDS under `build/melkweg_wc_zero_counters/` | 55 min more in r18 |
 | `make views` | the hand-off views from the ECO's final database into `build/melkweg_wc_zero_counters/views/`, and the check of the timing models against the block | 11 min more in r18 |
-| `make signoff` | both blocks side by side (`make -j 2`, each flow at its own 8 threads): `make gds`, the ECO and `make views` for release 1.1, `make d16-gds` and the derivative's views; then the whole `signoff run` of all three configurations (`SIGNOFF_FLAGS`, by default `-j CORES`; a release adds `--release`), and on each delivered database the Vt report, the floorplan check, the four-state run, the chain flush, the pass-through check and the model check | see run r21 |
+| `make signoff` | both blocks side by side (`make -j 2`, each flow at its own 8 threads): `make gds`, the ECO and `make views` for release 1.1, `make d16-gds` and the derivative's views; then the whole `signoff run` of all three configurations (`SIGNOFF_FLAGS`, by default `-j CORES`; a release adds `--release`), and on each delivered database the Vt report, the floorplan check, the four-state run, the chain flush, the pass-through check and the model check | 128 min in r22 (264 in r21 on another machine) |
 | `make d16-gds`, `make d16-signoff` | the derivative melkweg_wc_d16 alone: to GDS under `build/melkweg_wc_d16/`, then its views, model check, `signoff run signoff/melkweg_wc_d16.toml` and the project's scripts on its databases | 116 min to GDS and 45 of sign-off in r19, 47 more for the repair stage in r20 |
 | `make d16-bench-twelve` | the derivative's bench on its RTL at 12 drives, which passes when exactly the seven runs with 16-drive cases fail | about 2 min |
 | `make model` | both Murphi models and their seeded counterexample runs (not in CI) | about 5 min |
