@@ -264,7 +264,8 @@ every figure rests on the typical-only SRAM views derated by 10%, so they are es
      - 12 and 16
      - one `make signoff` from a clean checkout beside the locked limits, all three sign-offs SIGNOFF
        PASS with the release bars, lock judged, every own script passed; destage 4,096 cycles a line at
-       the DDR bound (4,104 at 256 cycles with `make destage-bad`); 128 minutes
+       the DDR bound (4,104 at 256 cycles with `make destage-bad`); 128 minutes; derivative DRC clean
+       on 344 of 496 windows in 26 draws
      - ECO +3.25 (signed), release database +4.06, derivative +8.66
      - 0 (signed)
      - ECO +3.15, release database +2.90, derivative +5.60 (signed, FF)

@@ -111,13 +111,46 @@ The bench's own check, that no first beat came sooner than the bound, was seen t
 workload's latency setting removed (``BENCH FAIL: ... a DDR first beat came 1 cycles after its AR
 handshake, before the bound of 254``).
 
+DRC draws of the derivative
+---------------------------
+
+After the run, seeds 1 to 25 (``signoff run signoff/melkweg_wc_d16.toml --only drc --seed N -j 3``,
+each with its own ``--out``) ran on this run's derivative database, five at a time, about 18 minutes
+each. Every one passed, with no marker in a rule beyond a stock block's. Seeds 1 to 15 gave the
+same counts of windows and new windows, seed by seed, as in r21. ``scripts/drc_windows.py`` over the default draw and the 25 seeds:
+
+.. code-block:: text
+
+   .../melkweg_wc_d16/drc: 100 files, 100 windows, 100 new, 100 covered so far
+   .../s15/drc: 100 files, 100 windows, 7 new, 306 covered so far
+   .../s20/drc: 100 files, 100 windows, 5 new, 330 covered so far
+   .../s21/drc: 100 files, 100 windows, 1 new, 331 covered so far
+   .../s25/drc: 100 files, 100 windows, 4 new, 344 covered so far
+   die 300.240 x 150.120 um, 31 x 16 windows of 9.685 x 9.383 um
+   covered 344 of 496 windows; in the least clear file its window held 48% of the small shapes
+
+Four window files (one in s4, two in s17, one in s19) could not be assigned to one window, and the
+script exits 1 on them. They are left out of the count. The 152 windows never drawn (column, row from
+the south-west corner) lie mostly over the macro banks and along the top and bottom rows:
+
+.. code-block:: text
+
+   1,0 1,2 1,3 1,10 1,11 1,13 1,14 1,15 2,0 2,2 2,4 2,7 2,8 2,10 2,11 2,13 2,14 3,11 3,15 4,0 4,1 4,2
+   4,3 4,7 4,8 4,9 4,10 4,12 4,13 4,14 5,0 5,2 5,3 5,4 5,5 5,6 5,7 5,10 5,11 5,12 5,15 6,0 6,3 6,4 6,7
+   6,8 6,9 6,10 6,11 6,13 6,15 7,15 8,0 8,1 8,2 8,3 8,7 8,8 8,10 8,11 8,12 8,13 8,14 9,0 9,2 9,3 9,13
+   9,14 9,15 10,2 10,15 11,0 11,1 11,2 11,3 11,15 12,0 12,1 13,2 14,3 15,3 16,2 16,3 16,15 17,3 18,14
+   18,15 19,3 19,5 19,6 20,2 21,2 21,11 21,12 21,14 22,0 22,1 22,2 22,3 22,4 22,6 22,7 22,13 22,14
+   22,15 23,13 23,14 23,15 24,1 24,2 24,3 24,4 24,6 24,10 24,11 24,12 24,13 24,14 24,15 25,0 25,3 25,7
+   25,11 25,12 25,13 25,14 25,15 26,0 26,1 26,2 26,3 26,5 26,7 26,15 27,0 27,1 27,2 28,0 28,2 28,4
+   28,6 28,7 28,8 28,13 28,14 29,0 29,1 29,2 29,3 29,4 29,13 30,0
+
 Not run or not judged
 ---------------------
 
-* DRC drew the sign-off default windows only. No seeded draw was made on this run's databases.
+* The release and ECO databases had only the sign-off default DRC draw.
 * Only the bound itself and 256 cycles were run. The first-beat latencies between them were not run by
   the project.
-* The items open after r21 stand: the derivative's DRC covered 306 of 496 windows, mutant 24 of the
+* The items open after r21 stand: mutant 24 of the
   derivative and mutant 22 of the release survive, the margins of release 1.1 stay thin, the counter-zero
   flops are on no scan chain in release 1.1, the ECO's hold-buffer step is unproven, the release bench
   keeps review finding Z6's gap, and the bench processes share one random stream.

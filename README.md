@@ -45,7 +45,7 @@ typical-only SRAM views (timing derated by 10%, power and drop) are estimates.
 | 64 KiB line destaged to both copies | <= 4,096 cycles, with the DDR's first beat up to 254 cycles after its address | 4,096 with every first beat 254 cycles after its AR handshake or right behind the burst ahead; 4,104 at 256 cycles (`make destage-bad`) | 4,096 at 254 cycles | r22 bench, run workload | met |
 | pass-through | exactly 2 fabric cycles | 2 cycles; two fab_clk registers on all 576 bits | the same | bench; pass-through check on r22 | met |
 | static IR drop per rail | <= 2.5% | 1.17% VDD, 1.14% VSS at 91.30 mW | 1.17% VDD, 1.17% VSS at 91.77 mW | r22 sign-off | met |
-| DRC, routing and LVS | clean | clean, no class beyond a stock block's, on every window drawn: on the ECO database 224 of 450 windows in 7 draws (r18), all 17 windows with an added cell among them | clean on every window drawn, 306 of 496 windows in 16 draws | r22 sign-off; r18, r20 and r21 draws | met on the windows drawn |
+| DRC, routing and LVS | clean | clean, no class beyond a stock block's, on every window drawn: on the ECO database 224 of 450 windows in 7 draws (r18), all 17 windows with an added cell among them | clean on every window drawn, 344 of 496 windows in 26 draws (r22) | r22 sign-off and draws | met on the windows drawn |
 | clock pin slew at TT | <= 60 ps | 35.4 ps | 36.1 ps | r22 sign-off | met |
 | registers at ports near the mean clock arrival | within 5% of the period | core_clk 50.2 ps against 55.6 ps, fab_clk 25.9 ps against 62.5 ps at SS, no register over | core_clk 33.5 ps, fab_clk 46.6 ps | r22 sign-off | met |
 | slew, capacitance, port buffers | Liberty limits, a buffer at each port | 0 pins over (worst 308.2 ps against 320 ps), every port buffered | 0 pins over (worst 308.1 ps), every port buffered | r22 sign-off | met |
@@ -83,10 +83,10 @@ same 341 cells added, 242 removed, 43 resized, 0 moved and 2,870 nets rerouted, 
 
 What is open in release 1.2, none of which fails a target:
 
-- DRC: each sign-off draws about a fifth of the windows. The derivative's draws covered 306 of
-  496 windows (default and seeds 1 to 15), short of the two thirds that release 1.0.1's draws
-  reached; the windows left lie mostly over the macro banks and along the top and bottom rows. Release 1.1's
-  figures stand as under Release 1.1.
+- DRC: each sign-off draws about a fifth of the windows. On r22's derivative database the default draw
+  and seeds 1 to 25 covered 344 of 496 windows (69%), all clean; the 152 windows left lie mostly over the
+  macro banks and along the top and bottom rows. Release 1.1's figures stand as under Release 1.1, and
+  release 1.2's release and ECO databases had only the default draw.
 - Margins of release 1.1 stay thin: setup +3.25 ps, hold +3.15 ps, core_clk port skew 50.2 ps of 55.6 ps.
 - Mutant 24 of the derivative (and mutant 22 of the release) survives. `make depth-proof` proves the
   invariant that makes it harmless for all 16 drives, under four assumptions on the clients that are not
@@ -217,7 +217,7 @@ run, with the release bars and the lock judged, to the same DEF and the same fig
 | bench figures | lookup 2.0 cycles, destage 4,096, admit 5, fabric 2 | 2, 4,096, 6, exactly 2 |
 | bench, coverage, mutants | 12 of 12, 99.8% lines, 99.2% branches, 29 of 30 and 19 of 20 | all, 90%, 85% and 70% |
 | scan | 16 chains, every flop flushed | 16 chains |
-| DRC | clean on 306 of 496 windows drawn (default draw and seeds 1 to 15) | clean |
+| DRC | clean on 344 of 496 windows drawn (run r22: default draw and seeds 1 to 25) | clean |
 
 ## Documents
 
